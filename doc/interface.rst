@@ -548,6 +548,10 @@ results in the owning slice.
      - idle
      - sets ``IDLE_RESULT``, the result is dropped and the record stays
        idle
+   * - result
+     - open, pending 0
+     - sets ``IDLE_RESULT``, the result is dropped and the record is left
+       as it was
    * - result, ``hit`` 0
      - open
      - pending decreases by 1
