@@ -1,0 +1,73 @@
+# itq_top ORFS configuration
+
+export DESIGN_NAME = itq_top
+export DESIGN_NICKNAME = itq_top
+export PLATFORM = asap7
+
+TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_FLOW := $(TOP_ROOT)/flow/itq_top
+TOP_BUILD := $(TOP_ROOT)/build/itq_top
+
+# Slice views
+#
+# The provisional abstract stands in until the slice flow has written its own.
+SLICE_VIEWS := $(TOP_ROOT)/build/itq_slice/views
+PROVISIONAL := $(TOP_BUILD)/provisional
+ifneq ($(wildcard $(SLICE_VIEWS)/itq_slice.lef),)
+  SLICE_LEF := $(SLICE_VIEWS)/itq_slice.lef
+  SLICE_SLOW_LIB := $(firstword $(wildcard $(SLICE_VIEWS)/itq_slice*slow*.lib $(SLICE_VIEWS)/itq_slice*WC*.lib $(SLICE_VIEWS)/itq_slice*SS*.lib $(SLICE_VIEWS)/itq_slice.lib))
+  SLICE_FAST_LIB := $(firstword $(wildcard $(SLICE_VIEWS)/itq_slice*fast*.lib $(SLICE_VIEWS)/itq_slice*BC*.lib $(SLICE_VIEWS)/itq_slice*FF*.lib) $(SLICE_SLOW_LIB))
+else
+  SLICE_LEF := $(PROVISIONAL)/itq_slice.lef
+  SLICE_SLOW_LIB := $(PROVISIONAL)/itq_slice_slow.lib
+  SLICE_FAST_LIB := $(PROVISIONAL)/itq_slice_fast.lib
+endif
+
+# RTL
+#
+# The slice is a black box here, so its own files stay out and a port-only
+# stub takes its place.
+SLICE_ONLY_RTL := $(wildcard $(TOP_ROOT)/rtl/itq_slice*.sv $(TOP_ROOT)/rtl/itq_fma*.sv)
+export VERILOG_FILES = $(TOP_ROOT)/rtl/itq_pkg.sv \
+  $(filter-out $(TOP_ROOT)/rtl/itq_pkg.sv $(SLICE_ONLY_RTL),$(wildcard $(TOP_ROOT)/rtl/*.sv)) \
+  $(PROVISIONAL)/itq_slice_stub.sv
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = itq_slice
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Constraints
+TOP_SDC := $(TOP_ROOT)/constraints/itq_top_func.sdc
+export SDC_FILE = $(if $(wildcard $(TOP_SDC)),$(TOP_SDC),$(PROVISIONAL)/itq_top.sdc)
+
+# Macros
+REGFILE_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+REGFILE_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LEFS = $(SLICE_LEF) $(REGFILE_LEF)
+export ADDITIONAL_LIBS = $(SLICE_SLOW_LIB) $(REGFILE_LIB)
+
+# Corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_SLOW_LIB) $(REGFILE_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_FAST_LIB) $(REGFILE_LIB)
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/place_slices.tcl
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/pins.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.55
+export HOLD_SLACK_MARGIN = 15
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_place.tcl
+
+# Reports
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report.tcl
+
+# Run
+export NUM_CORES = 4

@@ -1,0 +1,6 @@
+# itq_top final report setup
+
+# Give M8 and M9 a resistance, because the platform leaves them at zero and
+# the flow's drop analysis then stops with PSM-0021
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
