@@ -1,0 +1,53 @@
+# Slice flow settings
+
+SLICE_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+ITQ_ROOT := $(abspath $(SLICE_DIR)/../..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = itq_slice
+export DESIGN_NICKNAME = itq_slice
+export NUM_CORES = 8
+
+# Sources
+# Every module file but the top's. slang elaborates only what itq_slice instantiates, and the macro model stays out.
+export VERILOG_FILES = $(filter-out $(ITQ_ROOT)/rtl/itq_top%.sv, $(sort $(wildcard $(ITQ_ROOT)/rtl/*.sv)))
+export SDC_FILE = $(ITQ_ROOT)/constraints/itq_slice_func.sdc
+
+# Register file macro
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Corners
+export CORNER = WC
+export CORNERS = WC BC
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Threshold flavours
+# LVT comes first, so flops, taps and clock buffers are LVT. SLVT is kept for the few paths that need it.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# Cells kept out
+# The platform assigns this list with '=', so override is needed. DFFHQx4 has no scan twin, while the DFFHQN flops swap one for one.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(SLICE_DIR)/outline.tcl
+export FOOTPRINT_TCL = $(SLICE_DIR)/pins.tcl
+export SLICE_PIN_ORDER = $(SLICE_DIR)/pin_order.tcl
+export MACRO_PLACEMENT_TCL = $(SLICE_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(SLICE_DIR)/pdn.tcl
+export MAX_ROUTING_LAYER = M6
+
+# Placement
+export PLACE_DENSITY = 0.65
+export GPL_TIMING_DRIVEN = 1

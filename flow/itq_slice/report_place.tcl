@@ -1,0 +1,42 @@
+# Placed slice report
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_3_place_gp.odb 2_floorplan.sdc
+estimate_parasitics -placement
+
+# Report slack at the loaded corner
+puts "Placed slice at corner $::env(CORNERS), ideal clocks, scan flops not inserted yet"
+report_wns
+report_tns
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 \
+  -fields {fanout capacitance slew} -digits 1
+
+# Count cells by threshold flavour
+set block [ord::get_db_block]
+set flavours {L 0 R 0 SL 0}
+set cell_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  incr cell_count
+  if {[regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> flavour]} {
+    dict incr flavours $flavour
+  }
+}
+dict for {flavour count} $flavours {
+  puts [format "%-3s %6d cells, %5.1f%%" $flavour $count [expr {100.0 * $count / $cell_count}]]
+}
+
+# Report area and utilization
+report_design_area
+
+# Save a picture of the placement
+if {[info exists ::env(SLICE_PICTURE)]} {
+  file mkdir [file dirname $::env(SLICE_PICTURE)]
+  save_image -width 800 \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $::env(SLICE_PICTURE)
+  puts "Saved $::env(SLICE_PICTURE), [file size $::env(SLICE_PICTURE)] bytes"
+}

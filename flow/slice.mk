@@ -1,0 +1,39 @@
+# Slice flow targets
+
+SLICE_MAKEFILE := $(abspath $(lastword $(MAKEFILE_LIST)))
+ITQ_ROOT := $(abspath $(dir $(SLICE_MAKEFILE))/..)
+FLOW_HOME ?= /opt/orfs/flow
+
+SLICE_WORK = $(ITQ_ROOT)/build/itq_slice
+SLICE_VIEWS = $(SLICE_WORK)/views
+SLICE_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ITQ_ROOT)/flow/itq_slice/config.mk \
+  WORK_HOME=$(SLICE_WORK) FLOW_VARIANT=base
+
+.PHONY: slice-synth slice-floorplan slice-place slice-report slice-abstract
+
+slice-synth:
+	$(SLICE_ORFS) synth
+
+slice-floorplan: slice-synth
+	$(SLICE_ORFS) floorplan
+
+# Stop after global placement, before scan insertion and the clock tree
+slice-place: slice-floorplan
+	$(SLICE_ORFS) 3_3_place_gp
+	$(MAKE) -f $(SLICE_MAKEFILE) slice-report
+
+# Report the placed slice at the slow corner only
+slice-report:
+	$(SLICE_ORFS) run RUN_SCRIPT=$(ITQ_ROOT)/flow/itq_slice/report_place.tcl \
+	  RUN_LOG_NAME_STEM=3_9_report_place CORNERS=WC \
+	  SLICE_PICTURE=$(ITQ_ROOT)/runs/itq_slice_place.png
+	convert $(ITQ_ROOT)/runs/itq_slice_place.png -colors 32 PNG8:$(ITQ_ROOT)/runs/itq_slice_place.png
+
+# Write the top's views of the placed slice, one corner a session
+slice-abstract:
+	mkdir -p $(SLICE_VIEWS)
+	$(SLICE_ORFS) run RUN_SCRIPT=$(ITQ_ROOT)/flow/itq_slice/views.tcl \
+	  RUN_LOG_NAME_STEM=3_9_views_WC CORNERS=WC SLICE_VIEWS=$(SLICE_VIEWS)
+	$(SLICE_ORFS) run RUN_SCRIPT=$(ITQ_ROOT)/flow/itq_slice/views.tcl \
+	  RUN_LOG_NAME_STEM=3_9_views_BC CORNERS=BC SLICE_VIEWS=$(SLICE_VIEWS)
