@@ -19,7 +19,10 @@ Ports
 =====
 
 Every input is captured in a flip-flop at its port and every output, ready
-included, comes from a flip-flop. No combinational path runs from an input
+included, comes from a flip-flop. The ready inputs (``desc_req_ready``,
+``ray_out_ready`` and ``hit_ready``) are the exception. Each drives the load
+enable of its output register directly, because a ready taken through a
+flip-flop would repeat a transfer. No combinational path runs from an input
 port to an output port. The port delay of an interface applies to its
 valid, data and ready alike, and it is the same at 870 MHz and 900 MHz.
 

@@ -42,8 +42,8 @@ The slice has no instance parameter and no slice-number strap, so all eight
 copies are one master. The top adds the slice number wherever it merges
 outputs, because it knows which slice input a word came from. The only
 sizing parameter is ``XFORM_PIPES``, the number of FMA pipelines in a slice
-(1 or 2), and it is set to 2. Widths and field positions live in
-``rtl/itq_pkg.sv``.
+(1 or 2), and it is set to 2. The fields that cross between the levels
+are given in the section Slice ports.
 
 The sign-off configurations are ``signoff/itq_top.toml`` and
 ``signoff/itq_slice.toml``, with their limits in ``itq_top.limits.toml``
@@ -171,6 +171,79 @@ bypass is needed because a read at the edge that writes the same address
 returns the old data. This loop is one cycle by the requirements and cannot
 be pipelined. The pipeline stalls while its final-hit FIFO is full, and its
 input FIFOs then hold INC, END and results back through their credits.
+
+Slice ports
+===========
+
+Every slice input is registered at its pin and every output comes from a
+flip-flop. The credit returns and the bus valids pass one relay flip-flop in
+the top, and the top holds 128 queue credits and 8 batch, INC/END and
+result credits for each slice. The slice never drops a word, and it trusts
+the top never to send beyond its credits. The ready inputs drive the load of
+the slice's output registers directly, as at the top's ports.
+
+.. list-table:: Ports of ``itq_slice``
+   :header-rows: 1
+   :widths: 34 10 12 44
+
+   * - Ports
+     - Direction
+     - Width
+     - Contents
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset from the top's synchronizer, active low, registered at the pin
+   * - ``in_pair_valid``, ``in_pair_bin``, ``in_pair_data``
+     - in
+     - 1, 3, 235
+     - pair for a bin: ``{ray_id, t_max, direction, origin}`` in the order of ``pair_data``
+   * - ``in_close_valid``, ``in_close_bin``, ``in_close_line``
+     - in
+     - 1, 3, 34
+     - close token with the bin's ``desc_line``
+   * - ``in_rayop_valid``, ``in_rayop_end``, ``in_rayop_entry``
+     - in
+     - 1, 1, 8
+     - INC (end 0) or END (end 1) for the record ``ray_id[10:3]``
+   * - ``in_result_valid``, ``in_result_data``
+     - in
+     - 1, 119
+     - ``result_data`` without ``ray_id[2:0]``
+   * - ``in_desc_valid``, ``in_desc_data``
+     - in
+     - 1, 128
+     - descriptor beats: row 0, row 1, row 2, then ``{instance, root}``
+   * - ``out_queue_credit``, ``out_batch_credit``, ``out_rayop_credit``, ``out_result_credit``
+     - out
+     - 1 each
+     - one pulse for every freed queue entry, batch FIFO slot, INC/END slot and result slot
+   * - ``out_error``
+     - out
+     - 3
+     - pulses of ``COUNT_OVERFLOW``, ``IDLE_RESULT`` and ``MALFORMED``
+   * - ``desc_req_valid``, ``desc_req_line``, ``desc_req_ready``
+     - out, out, in
+     - 1, 34, 1
+     - descriptor request
+   * - ``ray_valid``, ``ray_data``, ``ray_ready``
+     - out, out, in
+     - 1, 289, 1
+     - transformed ray, ``ray_out_data`` without ``lane``
+   * - ``fhit_valid``, ``fhit_data``, ``fhit_ready``
+     - out, out, in
+     - 1, 127, 1
+     - final hit, ``hit_data`` without ``ray_id[2:0]``
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 4, 4
+     - scan, stitched after placement
+
+The slice's 1,010 signal pins are counted in the section Pins.
 
 Memories
 ========

@@ -25,11 +25,9 @@ endif
 
 # RTL
 #
-# The slice is a black box here, so its own files stay out and a port-only
-# stub takes its place.
-SLICE_ONLY_RTL := $(wildcard $(TOP_ROOT)/rtl/itq_slice*.sv $(TOP_ROOT)/rtl/itq_fma*.sv)
-export VERILOG_FILES = $(TOP_ROOT)/rtl/itq_pkg.sv \
-  $(filter-out $(TOP_ROOT)/rtl/itq_pkg.sv $(SLICE_ONLY_RTL),$(wildcard $(TOP_ROOT)/rtl/*.sv)) \
+# The slice is a black box here, so its own file stays out and a port-only
+# stub takes its place. Modules that only the slice uses are never elaborated.
+export VERILOG_FILES = $(filter-out $(TOP_ROOT)/rtl/itq_slice.sv,$(sort $(wildcard $(TOP_ROOT)/rtl/*.sv))) \
   $(PROVISIONAL)/itq_slice_stub.sv
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES = itq_slice

@@ -2,8 +2,7 @@
 #
 # Run as: tclsh provisional_slice.tcl OUTPUT_DIR
 # These views stand in for the slice abstract until build/itq_slice/views holds
-# the real one. The port list follows the Distribution bus section of the
-# interface description.
+# the real one. The port list follows the plan, section Slice ports.
 
 set output_dir [lindex $argv 0]
 file mkdir $output_dir
