@@ -1,0 +1,230 @@
+// Descriptor request arbiter
+
+module itq_desc_arbiter (
+  input  logic            clk,
+  input  logic            reset,
+  input  logic [7:0]      req_valid,
+  input  logic [8*34-1:0] req_line,
+  output logic [7:0]      req_ready,
+  output logic            desc_req_valid,
+  output logic [39:0]     desc_req_addr,
+  input  logic            desc_req_ready,
+  input  logic            desc_rsp_valid,
+  input  logic [255:0]    desc_rsp_data,
+  output logic            desc_rsp_ready,
+  output logic [7:0]      bus_desc_valid,
+  output logic [127:0]    bus_desc_data
+);
+
+  localparam int OUTSTANDING = 16;
+
+  logic [7:0]   skid_valid;
+  logic [7:0]   skid_ready;
+  logic [33:0]  skid_line [8];
+  logic [7:0]   after_last;
+  logic [7:0]   masked_valid;
+  logic [7:0]   grant_masked;
+  logic [7:0]   grant_any;
+  logic [7:0]   grant;
+  logic [7:0]   after_grant;
+  logic [2:0]   grant_index;
+  logic [33:0]  grant_line;
+  logic         request_load;
+  logic         issue;
+  logic [33:0]  request_line;
+  logic [2:0]   request_slice;
+  logic         request_fire;
+  logic [4:0]   reserved;
+  logic [4:0]   reserved_next;
+  logic         room;
+
+  logic         owner_valid;
+  logic [2:0]   owner_slice;
+  logic         owner_pop;
+  logic         response_fire;
+  logic         beat_valid;
+  logic [255:0] beat_data;
+  logic         beat_pop;
+  logic [1:0]   beat_count;
+  logic [1:0]   beat_count_next;
+  logic         send;
+  logic         send_high;
+  logic         second_beat;
+
+  // Register every request ready
+  for (genvar i = 0; i < 8; i++) begin : g_request
+    itq_skid_buffer #(
+      .WIDTH (34)
+    ) skid (
+      .clk       (clk),
+      .reset     (reset),
+      .in_valid  (req_valid[i]),
+      .in_ready  (req_ready[i]),
+      .in_data   (req_line[i*34 +: 34]),
+      .out_valid (skid_valid[i]),
+      .out_ready (skid_ready[i]),
+      .out_data  (skid_line[i])
+    );
+  end
+
+  // Pick the first waiting slice after the last winner
+  assign masked_valid = skid_valid & after_last;
+
+  always_comb begin
+    grant_masked = '0;
+    grant_any = '0;
+    for (int i = 7; i >= 0; i--) begin
+      if (masked_valid[i]) begin
+        grant_masked = '0;
+        grant_masked[i] = 1'b1;
+      end
+      if (skid_valid[i]) begin
+        grant_any = '0;
+        grant_any[i] = 1'b1;
+      end
+    end
+  end
+
+  assign grant = (masked_valid != '0) ? grant_masked : grant_any;
+
+  // Encode the winner and select its line
+  always_comb begin
+    grant_index = '0;
+    grant_line = '0;
+    after_grant = '0;
+    for (int i = 0; i < 8; i++) begin
+      if (grant[i]) begin
+        grant_index = grant_index | 3'(i);
+      end
+      grant_line = grant_line | (skid_line[i] & {34{grant[i]}});
+      if (i > 0) begin
+        after_grant[i] = after_grant[i-1] | grant[i-1];
+      end
+    end
+  end
+
+  // Load the port register straight from desc_req_ready
+  assign request_load = ~desc_req_valid | desc_req_ready;
+  assign issue = request_load & room & (skid_valid != '0);
+  assign skid_ready = grant & {8{request_load & room}};
+  assign request_fire = desc_req_valid & desc_req_ready;
+  assign desc_req_addr = {request_line, 6'b0};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      desc_req_valid <= 1'b0;
+      after_last <= '0;
+    end else begin
+      if (request_load) begin
+        desc_req_valid <= room & (skid_valid != '0);
+      end
+      if (issue) begin
+        after_last <= after_grant;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_load) begin
+      request_line <= grant_line;
+      request_slice <= grant_index;
+    end
+  end
+
+  // Count a request from the port register until its last bus beat
+  // The presented request is counted as well, because none may be presented while 16 are outstanding.
+  assign reserved_next = reserved + {4'b0, issue} - {4'b0, owner_pop};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reserved <= '0;
+      room <= 1'b0;
+    end else begin
+      reserved <= reserved_next;
+      room <= (reserved_next < 5'(OUTSTANDING));
+    end
+  end
+
+  // Queue the slice of every request sent
+  itq_fifo #(
+    .WIDTH (3),
+    .DEPTH (OUTSTANDING)
+  ) owners (
+    .clk        (clk),
+    .reset      (reset),
+    .push       (request_fire),
+    .push_data  (request_slice),
+    .pop        (owner_pop),
+    .head_valid (owner_valid),
+    .head_data  (owner_slice),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .full       ()
+    /* verilator lint_on PINCONNECTEMPTY */
+  );
+
+  // Buffer two response beats
+  // Set ready from the next occupancy to keep one beat waiting while the other drains onto the bus.
+  assign response_fire = desc_rsp_valid & desc_rsp_ready;
+
+  itq_fifo #(
+    .WIDTH (256),
+    .DEPTH (2)
+  ) beats (
+    .clk        (clk),
+    .reset      (reset),
+    .push       (response_fire),
+    .push_data  (desc_rsp_data),
+    .pop        (beat_pop),
+    .head_valid (beat_valid),
+    .head_data  (beat_data),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .full       ()
+    /* verilator lint_on PINCONNECTEMPTY */
+  );
+
+  assign beat_count_next = beat_count + {1'b0, response_fire} - {1'b0, beat_pop};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      beat_count <= '0;
+      desc_rsp_ready <= 1'b0;
+    end else begin
+      beat_count <= beat_count_next;
+      desc_rsp_ready <= (beat_count_next < 2'd2);
+    end
+  end
+
+  // Split each beat into two bus beats
+  assign send = beat_valid & owner_valid;
+  assign beat_pop = send & send_high;
+  assign owner_pop = beat_pop & second_beat;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      send_high <= 1'b0;
+      second_beat <= 1'b0;
+      bus_desc_valid <= '0;
+    end else begin
+      if (send) begin
+        send_high <= ~send_high;
+      end
+      if (beat_pop) begin
+        second_beat <= ~second_beat;
+      end
+      bus_desc_valid <= send ? (8'b1 << owner_slice) : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send) begin
+      if (~send_high) begin
+        bus_desc_data <= beat_data[127:0];
+      end else if (~second_beat) begin
+        bus_desc_data <= beat_data[255:128];
+      end else begin
+        bus_desc_data <= {74'b0, beat_data[181:128]};
+      end
+    end
+  end
+
+endmodule
