@@ -39,3 +39,54 @@ sim: sim-build
 	  timeout 120 $(SIM_DIR)/itq_tb $$args +period_ns=1.149 > $(SIM_DIR)/$$test$$seed.log 2>&1; \
 	  printf '%-22s %s\n' "$$args" "$$(grep -E 'BENCH (PASS|FAIL)|FIGURE' $(SIM_DIR)/$$test$$seed.log | tr '\n' ' ')"; \
 	done
+
+# Sign-off checks that need no layout
+CHECKS = build/checks
+SLICE_RESULTS = build/itq_slice/results/asap7/itq_slice/base
+TOP_RESULTS = build/itq_top/results/asap7/itq_top/base
+SIGNOFF_THREADS ?= 4
+
+.PHONY: bench bench-top bench-slice mutants mutants-top mutants-slice early early-slice early-top \
+  floorplan-check floorplan-check-slice floorplan-check-top
+
+bench: bench-top bench-slice
+
+# Run the testbench on each level's RTL
+bench-top:
+	signoff run signoff/itq_top.toml --only lock,design,bench -j $(SIGNOFF_THREADS) --out $(CHECKS)/itq_top-bench
+
+bench-slice:
+	signoff run signoff/itq_slice.toml --only lock,design,bench -j $(SIGNOFF_THREADS) --out $(CHECKS)/itq_slice-bench
+
+mutants: mutants-top mutants-slice
+
+# Plant mutants in each level's RTL
+mutants-top:
+	signoff run signoff/itq_top.toml --only mutants -j $(SIGNOFF_THREADS) --out $(CHECKS)/itq_top-mutants
+
+mutants-slice:
+	signoff run signoff/itq_slice.toml --only mutants -j $(SIGNOFF_THREADS) --out $(CHECKS)/itq_slice-mutants
+
+early: early-slice early-top
+
+# Check constraints and taps on the placed slice
+early-slice: slice-place
+	signoff run signoff/itq_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_THREADS) --out $(CHECKS)/itq_slice-early
+
+# Check the top's constraints on its netlist
+early-top: top-synth
+	signoff run signoff/itq_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(SIGNOFF_THREADS) --out $(CHECKS)/itq_top-early
+
+floorplan-check: floorplan-check-slice
+
+# Hold the placed slice to its floorplan and scan targets
+floorplan-check-slice: slice-place
+	LEVEL=itq_slice ODB=$(SLICE_RESULTS)/3_3_place_gp.odb CONFIG=flow/itq_slice/config.mk \
+	  openroad -exit -no_splash flow/scripts/check_floorplan.tcl
+
+floorplan-check-top:
+	LEVEL=itq_top ODB=$(TOP_RESULTS)/3_3_place_gp.odb CONFIG=flow/itq_top/config.mk \
+	  openroad -exit -no_splash flow/scripts/check_floorplan.tcl
+
+include flow/slice.mk
+include flow/top.mk

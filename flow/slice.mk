@@ -24,7 +24,10 @@ slice-place: slice-floorplan
 	$(MAKE) -f $(SLICE_MAKEFILE) slice-report
 
 # Report the placed slice at the slow corner only
+# A constraint that matches no object only warns in STA, so the floorplan log is searched for it first.
 slice-report:
+	@if grep -nE "WARNING STA-[0-9]+ .*(not found|matched no)" $(SLICE_WORK)/logs/asap7/itq_slice/base/2_1_floorplan.log; then \
+	  echo "slice: a constraint matches nothing"; exit 1; fi
 	$(SLICE_ORFS) run RUN_SCRIPT=$(ITQ_ROOT)/flow/itq_slice/report_place.tcl \
 	  RUN_LOG_NAME_STEM=3_9_report_place CORNERS=WC \
 	  SLICE_PICTURE=$(ITQ_ROOT)/runs/itq_slice_place.png

@@ -241,21 +241,24 @@ module itq_directory (
   end
 
   // Prepare the due flags of the next cycle
-  logic [ENTRIES-1:0] due_next;
+  logic [ENTRIES-1:0]      due_next;
   logic [ENTRIES-1:0][7:0] fill_plus_one;
-  logic               threshold_one;
+  logic [ENTRIES-1:0][8:0] fill_margin;
+  logic                    threshold_one;
 
   assign threshold_one = (fill_threshold == 8'd1);
 
+  // Compare fill + 1 with the threshold once, for the bumped and the held count alike
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       fill_plus_one[entry] = entry_fill[entry] + 8'd1;
-      if (entry_allocate[entry]) begin
+      fill_margin[entry] = {1'b0, fill_plus_one[entry]} - {1'b0, fill_threshold};
+      if (~entry_valid[entry]) begin
         due_next[entry] = threshold_one;
+      end else if (entry_bump[entry]) begin
+        due_next[entry] = ~fill_margin[entry][8] | (entry_age[entry] >= age_limit);
       end else begin
-        due_next[entry] = (entry_fill[entry] >= fill_threshold)
-                        | (entry_bump[entry] & (fill_plus_one[entry] == fill_threshold))
-                        | (entry_age[entry] >= age_limit);
+        due_next[entry] = (~fill_margin[entry][8] & (fill_margin[entry] != 9'd0)) | (entry_age[entry] >= age_limit);
       end
     end
   end
@@ -293,29 +296,22 @@ module itq_directory (
     end
   end
 
+  // Track the allocation target's line and hold free entries at their starting counts
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (reset) begin
-        entry_fill[entry] <= '0;
-        entry_age[entry] <= '0;
-      end else if (entry_allocate[entry]) begin
+      if (alloc_entry_onehot[entry]) begin
+        entry_line[entry] <= held_line;
+      end
+      if (~entry_valid[entry]) begin
         entry_fill[entry] <= 8'd1;
         entry_age[entry] <= '0;
       end else begin
         if (entry_bump[entry]) begin
           entry_fill[entry] <= fill_plus_one[entry];
         end
-        if (tick & entry_valid[entry] & ~&entry_age[entry]) begin
+        if (tick & ~&entry_age[entry]) begin
           entry_age[entry] <= entry_age[entry] + 8'd1;
         end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (entry_allocate[entry]) begin
-        entry_line[entry] <= held_line;
       end
     end
   end

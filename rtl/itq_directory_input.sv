@@ -13,46 +13,52 @@ module itq_directory_input (
   input  logic         accept
 );
 
-  logic         spare_valid;
-  logic [269:0] spare_data;
-  logic         transfer;
-  logic         load_held;
-  logic         spare_valid_next;
+  logic [1:0]         occupied;
+  logic [1:0][269:0]  slot;
+  logic               write_pointer;
+  logic               read_pointer;
+  logic               transfer;
+  logic [1:0]         occupied_next;
 
   assign transfer = pair_valid & pair_ready;
-  assign load_held = ~held_valid | accept;
+  assign held_valid = occupied[read_pointer];
+  assign held_data = slot[read_pointer];
 
-  // Park a message in the spare only while the held one stays
+  // Fill and drain the two slots in turn
   always_comb begin
-    spare_valid_next = spare_valid;
-    if (load_held) begin
-      spare_valid_next = 1'b0;
-    end else if (transfer) begin
-      spare_valid_next = 1'b1;
+    occupied_next = occupied;
+    if (transfer) begin
+      occupied_next[write_pointer] = 1'b1;
+    end
+    if (accept) begin
+      occupied_next[read_pointer] = 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      held_valid <= 1'b0;
-      spare_valid <= 1'b0;
+      occupied <= '0;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
       pair_ready <= 1'b0;
     end else begin
-      if (load_held) begin
-        held_valid <= spare_valid | transfer;
+      occupied <= occupied_next;
+      if (transfer) begin
+        write_pointer <= ~write_pointer;
       end
-      spare_valid <= spare_valid_next;
-      pair_ready <= ~spare_valid_next & enable & config_valid;
+      if (accept) begin
+        read_pointer <= ~read_pointer;
+      end
+      pair_ready <= ~&occupied_next & enable & config_valid;
     end
   end
 
-  // Sample the port into the spare whenever it is empty, so its load enable is a flop
+  // Sample the port into every empty slot, so the load enables come from flops
   always_ff @(posedge clk) begin
-    if (load_held) begin
-      held_data <= spare_valid ? spare_data : pair_data;
-    end
-    if (~spare_valid) begin
-      spare_data <= pair_data;
+    for (int index = 0; index < 2; index++) begin
+      if (~occupied[index]) begin
+        slot[index] <= pair_data;
+      end
     end
   end
 

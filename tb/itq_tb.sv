@@ -1071,13 +1071,14 @@ module itq_tb;
     traffic_consecutive = 1;
     traffic_sweep = 1;
     window = 8000;
+    // Count transformed rays, because the queues can take pairs faster than the slices while they fill
     fork
       run_traffic();
       begin
         wait_cycles(2500);
-        start_pairs = pairs_accepted;
+        start_pairs = rays_transformed;
         wait_cycles(window);
-        $display("FIGURE pairs_per_kcycle %0d", (pairs_accepted - start_pairs) * 1000 / window);
+        $display("FIGURE pairs_per_kcycle %0d", (rays_transformed - start_pairs) * 1000 / window);
       end
     join
     drain("workload");

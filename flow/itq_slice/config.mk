@@ -25,8 +25,8 @@ export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Threshold flavours
-# LVT comes first, so flops, taps and clock buffers are LVT. SLVT is kept for the few paths that need it.
-export ASAP7_USE_VT = LVT RVT SLVT
+# LVT comes first, so flops, taps and clock buffers are LVT. SLVT stays out of the base database and is left to the timing ECO.
+export ASAP7_USE_VT = LVT RVT
 
 # Cells kept out
 # The platform assigns this list with '=', so override is needed. DFFHQx4 has no scan twin, while the DFFHQN flops swap one for one.

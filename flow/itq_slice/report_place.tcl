@@ -11,6 +11,20 @@ report_tns
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 \
   -fields {fanout capacitance slew} -digits 1
 
+# Fail on unconstrained endpoints and unclocked registers
+check_setup -verbose -unconstrained_endpoints -no_clock -loops > $::env(REPORTS_DIR)/3_9_check_setup.rpt
+set setup_report [read [open $::env(REPORTS_DIR)/3_9_check_setup.rpt]]
+puts $setup_report
+if {[string trim $setup_report] ne ""} {
+  utl::error FLW 910 "check_setup found unconstrained endpoints, unclocked registers or loops"
+}
+
+# Fail on a supply pin or strap that the grid does not reach
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $::env(REPORTS_DIR)/3_9_grid_$net.rpt
+}
+puts "Supply grid connected on VDD and VSS"
+
 # Count cells by threshold flavour
 set block [ord::get_db_block]
 set flavours {L 0 R 0 SL 0}

@@ -31,10 +31,13 @@ set pitch_x [itq_snap [expr {$slice_width + $channel_limit}] $grid_x]
 set channel_x [format %.3f [expr {$pitch_x - $slice_width}]]
 
 # Stack the west leg, the strip and the north row from the south edge
-set leg_y $edge_y
-set strip_low [itq_snap [expr {$leg_y + $slice_height}] $grid_y ceil]
+# The notch must be 45% of the height, so the strip starts no lower than 0.45 / 0.55 of the north band above the south edge.
+# The leg slices stand right under the strip, and any spare height of the leg stays along the south edge.
+set north_band [expr {$strip_target + $slice_height + $edge_y}]
+set strip_low [itq_snap [expr {max($edge_y + $slice_height, 0.45 / 0.55 * $north_band)}] $grid_y ceil]
 set strip_high [itq_snap [expr {$strip_low + $strip_target}] $grid_y round]
 set strip_width [format %.3f [expr {$strip_high - $strip_low}]]
+set leg_y [itq_snap [expr {$strip_low - $slice_height}] $grid_y floor]
 set north_y $strip_high
 
 # Size the bounding box and the southeast notch
