@@ -69,8 +69,8 @@ mutants-slice:
 
 early: early-slice early-top
 
-# Check constraints and taps on the placed slice
-early-slice: slice-place
+# Check constraints and taps on the placed slice, after slice-place
+early-slice:
 	signoff run signoff/itq_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_THREADS) --out $(CHECKS)/itq_slice-early
 
 # Check the top's constraints on its netlist
@@ -79,8 +79,8 @@ early-top: top-synth
 
 floorplan-check: floorplan-check-slice
 
-# Hold the placed slice to its floorplan and scan targets
-floorplan-check-slice: slice-place
+# Hold the placed slice to its floorplan and scan targets, after slice-place
+floorplan-check-slice:
 	LEVEL=itq_slice ODB=$(SLICE_RESULTS)/3_3_place_gp.odb CONFIG=flow/itq_slice/config.mk \
 	  openroad -exit -no_splash flow/scripts/check_floorplan.tcl
 
@@ -90,3 +90,16 @@ floorplan-check-top:
 
 include flow/slice.mk
 include flow/top.mk
+
+# Layout checks of the continuous integration
+.PHONY: ci-layout ci-slice ci-top
+
+ci-layout: ci-slice ci-top
+
+ci-slice:
+	$(MAKE) slice-place
+	$(MAKE) floorplan-check-slice
+	$(MAKE) early-slice
+
+ci-top:
+	$(MAKE) early-top

@@ -31,7 +31,7 @@ slice-report:
 	$(SLICE_ORFS) run RUN_SCRIPT=$(ITQ_ROOT)/flow/itq_slice/report_place.tcl \
 	  RUN_LOG_NAME_STEM=3_9_report_place CORNERS=WC \
 	  SLICE_PICTURE=$(ITQ_ROOT)/runs/itq_slice_place.png
-	convert $(ITQ_ROOT)/runs/itq_slice_place.png -colors 32 PNG8:$(ITQ_ROOT)/runs/itq_slice_place.png
+	convert $(ITQ_ROOT)/runs/itq_slice_place.png -resize 420x -colors 16 PNG8:$(ITQ_ROOT)/runs/itq_slice_place.png
 
 # Write the top's views of the placed slice, one corner a session
 slice-abstract:
@@ -40,3 +40,5 @@ slice-abstract:
 	  RUN_LOG_NAME_STEM=3_9_views_WC CORNERS=WC SLICE_VIEWS=$(SLICE_VIEWS)
 	$(SLICE_ORFS) run RUN_SCRIPT=$(ITQ_ROOT)/flow/itq_slice/views.tcl \
 	  RUN_LOG_NAME_STEM=3_9_views_BC CORNERS=BC SLICE_VIEWS=$(SLICE_VIEWS)
+	$(SLICE_ORFS) run RUN_SCRIPT=$(ITQ_ROOT)/flow/itq_slice/views.tcl \
+	  RUN_LOG_NAME_STEM=3_9_views_TC CORNERS=TC SLICE_VIEWS=$(SLICE_VIEWS)

@@ -14,7 +14,7 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
   WORK_HOME=$(TOP_WORK) \
   DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-.PHONY: top-provisional top-pins top-synth top-floorplan top-place top-picture top-clean
+.PHONY: top-provisional top-pins top-synth top-floorplan top-place top-report top-picture top-clean
 
 # Write the stand-in slice views and SDC
 top-provisional: $(TOP_PROVISIONAL)/itq_slice.lef
@@ -49,3 +49,9 @@ top-picture:
 
 top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/objects $(TOP_WORK)/reports
+
+# Report the placed top at the slow corner only
+top-report:
+	@echo "top: placed timing report"
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/itq_top/report_place.tcl \
+	  RUN_LOG_NAME_STEM=3_9_report_place CORNERS=slow

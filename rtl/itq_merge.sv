@@ -17,9 +17,10 @@ module itq_merge #(
 
   localparam int INDEX_WIDTH = $clog2(N);
 
-  logic [N-1:0]           skid_valid;
-  logic [N-1:0]           skid_ready;
-  logic [WIDTH-1:0]       skid_data [N];
+  logic [N-1:0]           hold_valid;
+  logic [N-1:0]           hold_valid_next;
+  logic [N-1:0]           hold_take;
+  logic [WIDTH-1:0]       hold_data [N];
   logic [N-1:0]           after_last;
   logic [N-1:0]           masked_valid;
   logic [N-1:0]           grant_masked;
@@ -31,24 +32,30 @@ module itq_merge #(
   logic                   load;
   logic                   take;
 
-  // Register every input ready
+  // Hold one word for each input behind a registered ready
+  // An input can deliver one word every two cycles, which is far above the rate of any one slice.
+  assign hold_valid_next = (hold_valid & ~hold_take) | (in_valid & in_ready);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      hold_valid <= '0;
+      in_ready <= '0;
+    end else begin
+      hold_valid <= hold_valid_next;
+      in_ready <= ~hold_valid_next;
+    end
+  end
+
   for (genvar i = 0; i < N; i++) begin : g_input
-    itq_skid_buffer #(
-      .WIDTH (WIDTH)
-    ) skid (
-      .clk       (clk),
-      .reset     (reset),
-      .in_valid  (in_valid[i]),
-      .in_ready  (in_ready[i]),
-      .in_data   (in_data[i*WIDTH +: WIDTH]),
-      .out_valid (skid_valid[i]),
-      .out_ready (skid_ready[i]),
-      .out_data  (skid_data[i])
-    );
+    always_ff @(posedge clk) begin
+      if (in_valid[i] & in_ready[i]) begin
+        hold_data[i] <= in_data[i*WIDTH +: WIDTH];
+      end
+    end
   end
 
   // Pick the first waiting input after the last winner
-  assign masked_valid = skid_valid & after_last;
+  assign masked_valid = hold_valid & after_last;
 
   always_comb begin
     grant_masked = '0;
@@ -58,7 +65,7 @@ module itq_merge #(
         grant_masked = '0;
         grant_masked[i] = 1'b1;
       end
-      if (skid_valid[i]) begin
+      if (hold_valid[i]) begin
         grant_any = '0;
         grant_any[i] = 1'b1;
       end
@@ -76,7 +83,7 @@ module itq_merge #(
       if (grant[i]) begin
         grant_index = grant_index | INDEX_WIDTH'(i);
       end
-      grant_data = grant_data | (skid_data[i] & {WIDTH{grant[i]}});
+      grant_data = grant_data | (hold_data[i] & {WIDTH{grant[i]}});
       if (i > 0) begin
         after_grant[i] = after_grant[i-1] | grant[i-1];
       end
@@ -85,8 +92,8 @@ module itq_merge #(
 
   // Let out_ready gate only the enables, because the grant is settled from flops before it arrives
   assign load = ~out_valid | out_ready;
-  assign take = load & (skid_valid != '0);
-  assign skid_ready = grant & {N{load}};
+  assign take = load & (hold_valid != '0);
+  assign hold_take = grant & {N{load}};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -94,7 +101,7 @@ module itq_merge #(
       after_last <= '0;
     end else begin
       if (load) begin
-        out_valid <= (skid_valid != '0);
+        out_valid <= (hold_valid != '0);
       end
       if (take) begin
         after_last <= after_grant;

@@ -12,14 +12,150 @@ Runs
      - Overflow
      - DRC
      - Area
-   * - none yet
-     - no level has been synthesized or placed
+   * - ``slice-synth-1``
+     - synthesis, LVT, RVT and SLVT allowed
      -
      -
      -
      -
      -
+     - 61,526 cells
+   * - ``slice-synth-2``
+     - synthesis, LVT and RVT
      -
+     -
+     -
+     -
+     -
+     - 61,542 cells, 7,780 um2 of cells and 2,247 um2 of macros
+   * - ``slice-place-1``
+     - global placement
+     - -40.3 ps
+     - -3,335 ps
+     - not timed
+     - not routed
+     - not run
+     - 95.04 x 202.23 um, 53.8% utilization
+   * - ``top-synth-1``
+     - synthesis, slices as black boxes
+     -
+     -
+     -
+     -
+     -
+     - 79,120 cells of its own
+
+Timing figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 30 ps
+of setup uncertainty and ideal clocks, before scan insertion. The SRAM
+delays come from the kit's typical-only model with a 10% derate, so every
+figure that involves an SRAM path is an estimate.
+
+Slice synthesis
+---------------
+
+``slice-synth-1`` let ABC map to all three threshold flavours, and it chose
+SLVT for about a quarter of the cells. That leaves no room for the timing
+ECO under the 28% cap, so ``slice-synth-2`` maps to LVT and RVT only, and
+SLVT is kept for the ECO. The cell count hardly changed.
+
+Both runs count about 61,500 cells with ``XFORM_PIPES`` = 2, against the
+27,000 planned per slice.
+
+.. list-table:: ``slice-synth-2`` by unit (cells, from the synthesis report)
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+   * - two FMA pipelines with their schedulers
+     - 22,300
+   * - bin queue
+     - 11,200
+   * - hit state (result FIFO 5,500)
+     - 12,800
+   * - transform without its pipelines
+     - 10,200
+   * - slice pin registers and glue
+     - 5,000
+
+With ``XFORM_PIPES`` = 1 the slice would save one pipeline and part of the
+ray buffer, about 12,000 cells, so it would still be near 50,000 cells, and
+the block would fall to 444 pairs per thousand cycles against the goal of
+850. ``XFORM_PIPES`` therefore stays at 2. Most of the excess is flip-flops
+that hold their value, because ASAP7 has no enable flip-flop and each one
+needs a multiplexer in front. Clock-gated storage in the FIFOs and the link
+table is the main lever left, and it is not done yet.
+
+Slice placement
+---------------
+
+``slice-place-1`` placed the slice at 54% starting utilization on an
+outline of 95.04 x 202.23 um (core 92.88 x 200.07 um), set by
+``outline.tcl`` from ``slice-synth-2``. The eight SRAMs stand in four facing
+pairs along the south edge, and all 1,010 pins are on the north edge.
+Global placement ended at an overflow of 0.10 with a weighted routing
+congestion of 1.25 and took 600 s on eight threads.
+
+The worst paths all start at ``fhit_ready``. The port budget leaves 430 ps
+after the 689 ps input delay, and the ready has to reach the load enables of
+the 127-bit output register::
+
+   689.4  689.4 v input external delay
+    79.1  768.5 v fhit_ready (in)
+    69.1  837.7 v input563/Y (BUFx2_ASAP7_75t_R)
+    51.2  888.9 ^ hit_state/_06460_/Y (NOR2x1_ASAP7_75t_R)
+    62.9  951.8 v hit_state/_06479_/Y (NOR2x2_ASAP7_75t_R)
+    77.3 1029.0 v hit_state/place6435/Y (BUFx3_ASAP7_75t_R)
+    89.8 1118.9 v hit_state/_07616_/Y (OA211x2_ASAP7_75t_R)
+    20.5 1139.4 ^ hit_state/_07617_/Y (AOI21x1_ASAP7_75t_R)
+                 -40.3   slack (VIOLATED)
+
+Paths between registers have at least 63 ps of slack. The result is within
+the 57 ps allowed at this stage. The cells are 39.7% LVT and 60.3% RVT.
+
+.. image:: itq_slice_place.png
+   :width: 420
+
+Floorplan check
+---------------
+
+``make floorplan-check-slice`` passes its 40 checks on ``slice-place-1``.
+Given the floorplan database before macro placement and a copy of the
+configuration with ``MAX_ROUTING_LAYER`` set to M7, it reports 26 misses and
+exits with 1, as it should.
+
+Top synthesis
+-------------
+
+``top-synth-1`` counts 79,120 cells of the top's own, against 18,000 in the
+requirements and at most 36,000 in the plan.
+
+.. list-table:: ``top-synth-1`` by unit (cells)
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+   * - transformed-ray merge with its input skid buffers
+     - 26,600
+   * - final-hit merge with its input skid buffers
+     - 11,900
+   * - directory with its input stage and credit counters
+     - 27,500
+   * - descriptor arbiter
+     - 6,900
+   * - register block and ring node
+     - 2,400
+   * - bus relays
+     - 2,400
+   * - result router
+     - 1,300
+
+The merges held two words for every slice in skid buffers, although no slice
+delivers more than one word every two cycles. They now hold one word for
+each slice behind a registered ready, which keeps the bench figures
+(888 pairs per thousand cycles, latency 8 cycles) and removes about two
+thirds of their storage and multiplexers. The directory is the larger part
+of what remains, because each of its 3,300 state flip-flops needs a
+multiplexer to hold its value.
 
 Protocol models
 ---------------

@@ -23,6 +23,7 @@ export CORNER = WC
 export CORNERS = WC BC
 export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TC_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Threshold flavours
 # LVT comes first, so flops, taps and clock buffers are LVT. SLVT stays out of the base database and is left to the timing ECO.

@@ -11,6 +11,10 @@ report_tns
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 \
   -fields {fanout capacitance slew} -digits 1
 
+# Report the worst paths between registers, apart from the port paths
+report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+  -group_path_count 3 -endpoint_path_count 1 -fields {fanout} -digits 1
+
 # Fail on unconstrained endpoints and unclocked registers
 check_setup -verbose -unconstrained_endpoints -no_clock -loops > $::env(REPORTS_DIR)/3_9_check_setup.rpt
 set setup_report [read [open $::env(REPORTS_DIR)/3_9_check_setup.rpt]]
@@ -19,9 +23,10 @@ if {[string trim $setup_report] ne ""} {
   utl::error FLW 910 "check_setup found unconstrained endpoints, unclocked registers or loops"
 }
 
-# Fail on a supply pin or strap that the grid does not reach
+# Fail on a supply strap or macro pin that the grid does not reach
+# Standard cells join the rails only once they are legalized, so they are left out here.
 foreach net {VDD VSS} {
-  check_power_grid -net $net -error_file $::env(REPORTS_DIR)/3_9_grid_$net.rpt
+  check_power_grid -net $net -floorplanning -error_file $::env(REPORTS_DIR)/3_9_grid_$net.rpt
 }
 puts "Supply grid connected on VDD and VSS"
 

@@ -17,9 +17,9 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name itq_slice_$corner $::env(SLICE_VIEWS)/itq_slice_$corner.lib
 puts "Wrote $::env(SLICE_VIEWS)/itq_slice_$corner.lib"
 
-# Write the abstract once
+# Write the abstract in the slow corner's session
 set lef $::env(SLICE_VIEWS)/itq_slice.lef
-if {![file exists $lef] || [file mtime $lef] < [file mtime $::env(RESULTS_DIR)/3_3_place_gp.odb]} {
+if {$corner eq "WC"} {
   write_abstract_lef -bloat_occupied_layers $lef
   puts "Wrote $lef"
 }

@@ -11,14 +11,14 @@ set misses {}
 set checked 0
 
 proc microns {value} {
-  upvar dbu dbu
+  global dbu
   return [expr {double($value) / $dbu}]
 }
 
 proc expect {condition message} {
-  upvar misses misses checked checked
+  global misses checked
   incr checked
-  if {!$condition} {
+  if {![uplevel 1 [list expr $condition]]} {
     lappend misses $message
     puts "MISS  $message"
   } else {
@@ -29,7 +29,7 @@ proc expect {condition message} {
 # Read the flow settings
 set config [read [open $::env(CONFIG)]]
 proc setting {name} {
-  upvar config config
+  global config
   if {![regexp -line "^export $name\\s*\\??=\\s*(.*)$" $config -> value]} {
     return ""
   }
@@ -56,7 +56,7 @@ foreach inst [$block getInsts] {
 # Read the pins by edge and layer
 set die [$block getDieArea]
 proc pin_edge {bterm} {
-  upvar die die
+  global die
   set box [$bterm getBBox]
   if {[$box yMax] >= [$die yMax]} { return north }
   if {[$box yMin] <= [$die yMin]} { return south }
