@@ -81,12 +81,10 @@ module itq_directory (
   endfunction
 
   // Input stage
-  logic         held_valid;
-  logic [269:0] held_data;
-  logic         accept;
-  logic         held_end;
-  logic [10:0]  held_ray;
-  logic [33:0]  held_line;
+  logic         input_valid;
+  logic [269:0] input_data;
+  logic         input_take;
+  logic [33:0]  input_line;
 
   itq_directory_input input_stage (
     .clk          (clk),
@@ -96,14 +94,27 @@ module itq_directory (
     .pair_ready   (pair_ready),
     .enable       (enable),
     .config_valid (config_valid),
-    .held_valid   (held_valid),
-    .held_data    (held_data),
-    .accept       (accept)
+    .held_valid   (input_valid),
+    .held_data    (input_data),
+    .accept       (input_take)
   );
+
+  assign input_line = input_data[257:224];
+
+  // Decision register
+  logic         held_valid;
+  logic [269:0] held_data;
+  logic         accept;
+  logic         held_end;
+  logic [10:0]  held_ray;
+  logic [33:0]  held_line;
+  logic         decide_load;
 
   assign held_end = held_data[269];
   assign held_ray = held_data[268:258];
   assign held_line = held_data[257:224];
+  assign decide_load = ~held_valid | accept;
+  assign input_take = decide_load & input_valid;
 
   // Entry state
   logic [ENTRIES-1:0] entry_valid;
@@ -146,7 +157,7 @@ module itq_directory (
     );
   end
 
-  // Look up the held key
+  // Look up the held key from the registered hit vector
   logic [ENTRIES-1:0] hit;
   logic [ENTRIES-1:0] hit_with_credit;
   logic [SLICES-1:0]  hit_slice_onehot;
@@ -157,7 +168,6 @@ module itq_directory (
   always_comb begin
     hit_bin_onehot = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      hit[entry] = entry_valid[entry] & (entry_line[entry] == held_line);
       hit_with_credit[entry] = hit[entry] & queue_available[entry / BINS];
     end
     for (int slice = 0; slice < SLICES; slice++) begin
@@ -237,6 +247,36 @@ module itq_directory (
     end
     for (int slice = 0; slice < SLICES; slice++) begin
       batch_take[slice] = |launch_onehot[slice * BINS +: BINS];
+    end
+  end
+
+  // Compare the next key a cycle ahead
+  // The compare sees the entries before this cycle's launch and allocation, so both are patched in.
+  logic [ENTRIES-1:0] input_hit;
+  logic               same_line;
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      input_hit[entry] = entry_valid[entry] & ~launch_onehot[entry] & (entry_line[entry] == input_line);
+    end
+  end
+
+  assign same_line = (input_line == held_line);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      held_valid <= 1'b0;
+    end else if (decide_load) begin
+      held_valid <= input_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decide_load) begin
+      held_data <= input_data;
+      hit <= input_hit | ((allocate & same_line) ? alloc_entry_onehot : '0);
+    end else begin
+      hit <= hit & ~launch_onehot;
     end
   end
 

@@ -44,6 +44,10 @@ REGFILE_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export ADDITIONAL_LEFS = $(SLICE_LEF) $(REGFILE_LEF)
 export ADDITIONAL_LIBS = $(SLICE_SLOW_LIB) $(REGFILE_LIB)
 
+# Threshold flavours
+# LVT comes first, so flops, taps and clock buffers are LVT. SLVT stays out of the base database and is left to the timing ECO.
+export ASAP7_USE_VT = LVT RVT
+
 # Corners
 export CORNER = WC
 export CORNERS = slow fast
