@@ -2,10 +2,11 @@
 Design review
 =============
 
-The architecture plan was reviewed before design work by reviewers who had
-no part in it. The first eleven rows are the findings of the "Design review
-of the architecture plan". The last four come from a second reading of the
-plan after it was fixed. Bench runs are named by their ``+test`` argument.
+The first eleven rows are the findings of the "Design review of the
+architecture plan". The last four come from a second reading of the plan
+after it was fixed. Bench runs are named by their ``+test`` argument, and
+every run named here passes on the committed RTL (run ``bench-2`` in the
+runs record).
 
 .. list-table:: Findings
    :header-rows: 1
@@ -104,10 +105,10 @@ plan after it was fixed. Bench runs are named by their ``+test`` argument.
        repeaters, tree and hold buffers, against an estimate of 18,000
        cells.
      - low
-     - None to the function, because the ceiling is 36,000. Age counters
-       count ticks of 16 cycles and directory entries load through clock
-       gates.
-     - first synthesis cell counts (not yet run)
+     - None to the function. Age counters count ticks of 16 cycles. The
+       first synthesis counted 79,120 cells, over the ceiling of 36,000,
+       and the miss is listed in the sign-off pending list.
+     - ``top-synth-1``
    * - 12
      - All hardened copies answered to one ring station, and a 6-bit
        station field could not number the 96 copies on the chip.

@@ -98,20 +98,23 @@ Directory
 
 The directory has 64 entries, and entry ``e`` is bin ``e[2:0]`` of slice
 ``e[5:3]``. An entry holds a valid bit, a 34-bit key (``desc_line``), a fill
-count of 8 bits and a saturating age counter in ticks of 16 cycles. In one
-cycle after the input register, the directory compares the incoming key
-with all valid entries. On a miss it allocates the first free entry at or
-after a round-robin slice pointer, among slices with a queue credit, and
-moves the pointer to the slice after the one used. This loop cannot be
-pipelined, because the next cycle's lookup must see the allocation.
+count of 8 bits and a saturating age counter in ticks of 16 cycles. A
+message passes the two-slot input stage and then waits in a decision
+register. While it is still in the input stage, its key is compared with
+all valid entries, and the hit vector is registered with it. The vector is
+patched for the launch and the allocation of that same cycle, so the
+decision sees every allocation of the cycle before. On a miss the directory
+allocates the first free entry at or after a round-robin slice pointer,
+among slices with a queue credit, and moves the pointer to the slice after
+the one used. This loop cannot be pipelined further, because the next
+cycle's lookup must see the allocation.
 
 Launch runs every cycle, also while the input is stalled. An entry launches
 when its fill count reaches ``FILL_THRESHOLD`` or its age reaches
 ``AGE_LIMIT`` and its slice has a batch credit, one entry per cycle, round
 robin. The directory keeps four credit counts per slice: queue entries
 (128), INC/END slots (8), batch FIFO slots (8) and result slots (8). The
-slices return a one-cycle pulse for every freed slot. Directory entries
-load through clock gates.
+slices return a one-cycle pulse for every freed slot.
 
 Distribution
 ------------
@@ -267,9 +270,12 @@ Clock gating and scan
 =====================
 
 Clock gates are the kit's ``ICGx1_ASAP7_75t_R`` behind ``itq_clock_gate``,
-with ``scan_en`` on its SE pin. The gated groups are each FMA pipeline, the
-descriptor buffers, the directory entries, the SRAM clocks and the output
-buffers.
+with ``scan_en`` on its SE pin. Each FMA pipeline and each bank of the
+hit-state SRAMs has its own gate. The other storage still holds its value
+through a multiplexer in front of every flip-flop, because ASAP7 has no
+enable flip-flop. Gating the FIFOs, the link table, the descriptor buffers
+and the directory entries is the main way left to bring both levels toward
+their planned cell counts.
 
 Scan is full. Each slice has four chains on ``clk``
 (``scan_in[3:0]``, ``scan_out[3:0]``, ``scan_en``). The top has four chains

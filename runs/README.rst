@@ -44,6 +44,14 @@ Runs
      -
      -
      - 79,120 cells of its own
+   * - ``top-place-1``
+     - global placement, RVT only
+     - -852.8 ps
+     - -1,665,318 ps
+     - not timed
+     - not routed
+     - not run
+     - 79,120 cells of its own before repair
 
 Timing figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 30 ps
 of setup uncertainty and ideal clocks, before scan insertion. The SRAM
@@ -115,6 +123,34 @@ the 57 ps allowed at this stage. The cells are 39.7% LVT and 60.3% RVT.
 .. image:: itq_slice_place.png
    :width: 420
 
+Top placement
+-------------
+
+``top-place-1`` placed the top from ``top-synth-1`` on the slice views of
+``slice-place-1``, with RVT cells only, because the top's configuration did
+not yet name the threshold flavours. Every one of the worst paths ran
+through the directory's decision loop, from the input slot pointer through
+the 64-way key compare to the accept decision and the credit counters::
+
+   107.7  107.7 v directory/input_stage/read_pointer$_SDFFE_PP0P_/QN
+   275.1  382.8 ^ directory/input_stage/_2480_/Y (OA21x2_ASAP7_75t_R)
+   282.0  664.9 ^ directory/place28077/Y (BUFx6f_ASAP7_75t_R)
+   444.4 1109.3 v directory/_26945_/Y (NAND2x1_ASAP7_75t_R)
+   258.7 1368.0 v directory/_29348_/Y (OR2x2_ASAP7_75t_R)
+   574.0 1942.0 ^ directory/credit[0].queue/count[7]$_SDFFE_PP1P_/D
+                 -852.8   slack (VIOLATED)
+
+The lookup must see the previous cycle's allocation, so the loop cannot
+simply be cut. The directory now holds the message in a decision register
+together with its hit vector. The vector is compared one cycle ahead,
+against the entries as they stand, and patched for that cycle's launch
+(the launched entry is removed) and allocation (the allocated entry is
+added when the next key equals the one being allocated). The decision then
+starts from flip-flops, and the compare has a cycle of its own. A pair
+spends one more cycle in the top, which the bench figures do not show
+(888 pairs per thousand cycles, latency 8 cycles). The top now maps to LVT
+and RVT, like the slice.
+
 Floorplan check
 ---------------
 
@@ -156,6 +192,53 @@ each slice behind a registered ready, which keeps the bench figures
 thirds of their storage and multiplexers. The directory is the larger part
 of what remains, because each of its 3,300 state flip-flops needs a
 multiplexer to hold its value.
+
+Bench and mutants
+-----------------
+
+``bench-1`` was the first run of the top-level testbench on the full RTL,
+and all eleven runs passed. Its workload figure of 924 pairs per thousand
+cycles was above the peak of 889, because the run counted pairs accepted at
+the port while the queues were still filling. The run now counts
+transformed rays leaving the block in the same window.
+
+``bench-2`` is ``make bench``, which runs ``signoff`` with
+``--only lock,design,bench`` at both levels. Both pass (3 of 3 checks each)
+with ``bench_pairs_per_kcycle`` = 888 and ``bench_result_to_hit_cycles`` = 8.
+The slice is tested where it stands, as ``itq_tb.dut.slices[0].slice`` and
+its seven copies.
+
+``mutants-1`` ran ``signoff`` with ``--only mutants`` on the top in 1,106 s
+with six threads. The bench caught 24 of 30 mutants in the draw over all
+modules (the bar is 26) and 12 of 20 in control logic (the bar is 14), so
+the check failed. The survivors and what each needs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - What it needs
+   * - FMA ``nan_a`` stuck at 0 in the invalid flag
+     - NaN, infinity and zero in the descriptor matrices
+   * - descriptor arbiter skid buffer, spare load inverted
+     - two requests from one slice while ``desc_req_ready`` is held low
+   * - INC/END FIFO ``full`` stuck at 1 in one slice
+     - ray operations arriving at every slice while its final hits stall
+   * - hit-state ``output_load`` stuck at 1
+     - final-hit backpressure on every slice with more hits queued
+   * - an entry's fill bit 7 inverted before the increment
+     - a check of batch sizes against ``FILL_THRESHOLD``
+   * - launch pointer held
+     - a check of launch order when several bins are due at once
+   * - ``merge_valid`` stuck at 1 before the final-hit push
+     - not yet analysed
+   * - INC/END FIFO ``full`` stuck at 0, relay reset value, counter bit 26,
+       empty bin head, a constant bit that is already 0, clock-gate enable
+       stuck at 1
+     - no test at the ports can see these, because the credits keep the
+       FIFO from filling, the slices are still in reset while the relay
+       shows its reset value, and the others change only unused values or
+       power
 
 Protocol models
 ---------------
