@@ -26,7 +26,7 @@ slice-place: slice-floorplan
 # Report the placed slice at the slow corner only
 # A constraint that matches no object only warns in STA, so the floorplan log is searched for it first.
 slice-report:
-	@if grep -nE "WARNING STA-[0-9]+ .*(not found|matched no)" $(SLICE_WORK)/logs/asap7/itq_slice/base/2_1_floorplan.log; then \
+	@if grep -nE "WARNING STA-[0-9]+\] .*'[^']*' not found" $(SLICE_WORK)/logs/asap7/itq_slice/base/2_1_floorplan.log; then \
 	  echo "slice: a constraint matches nothing"; exit 1; fi
 	$(SLICE_ORFS) run RUN_SCRIPT=$(ITQ_ROOT)/flow/itq_slice/report_place.tcl \
 	  RUN_LOG_NAME_STEM=3_9_report_place CORNERS=WC \

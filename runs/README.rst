@@ -159,6 +159,36 @@ Given the floorplan database before macro placement and a copy of the
 configuration with ``MAX_ROUTING_LAYER`` set to M7, it reports 26 misses and
 exits with 1, as it should.
 
+Placement checks
+----------------
+
+The slice flow stops with an error when the constraints leave an endpoint
+unconstrained or a register unclocked (``check_setup``), when a supply strap
+or macro pin is not joined to the grid (``check_power_grid`` in floorplanning
+mode, since standard cells reach the rails only when legalized), or when a
+constraint names an object that does not exist (a search of the floorplan
+log for STA's "not found" warnings). Each was seen to fail once on
+``slice-place-1`` with a bad input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - ``check_setup``
+     - a clock and one output delay only
+     - "There are 1616 unconstrained endpoints", report not empty
+   * - unmatched constraint
+     - ``set_input_delay`` on ``no_such_port``
+     - ``[WARNING STA-0366] port 'no_such_port' not found.`` found by the search
+   * - ``check_power_grid``
+     - the M5 straps of VDD removed
+     - ``[ERROR PSM-0069] Check connectivity failed on VDD.``
+
+The search first matched the kit's own "timing group ... not found in cell"
+warnings as well, so it now requires a quoted object name.
+
 Top synthesis
 -------------
 
