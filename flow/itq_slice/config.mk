@@ -50,5 +50,10 @@ export PDN_TCL = $(SLICE_DIR)/pdn.tcl
 export MAX_ROUTING_LAYER = M6
 
 # Placement
+# Scan
+# Flip-flops become scan flip-flops after the first coarse placement, and the chains are stitched by location there.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ITQ_ROOT)/flow/scripts/scan_insert.tcl
+export ITQ_SCAN_CHAINS = clk {0 1 2 3}
+
 export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 1

@@ -13,6 +13,12 @@ foreach inst [$block getInsts] {
   } else {
     set cell_area [expr {$cell_area + $area}]
   }
+
+  # Count each flip-flop at the size of its scan twin, which replaces it after the first placement
+  if {[regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} [$master getName] -> drive flavour]} {
+    set scan_master [[ord::get_db] findMaster "SDFHx${drive}_ASAP7_75t_$flavour"]
+    set cell_area [expr {$cell_area + ([ord::dbu_to_microns [$scan_master getWidth]] - [ord::dbu_to_microns [$master getWidth]]) * [ord::dbu_to_microns [$master getHeight]]}]
+  }
 }
 
 # Size the core for 54% utilization

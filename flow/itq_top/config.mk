@@ -64,6 +64,11 @@ export MACRO_ROWS_HALO_Y = 2
 export MAX_ROUTING_LAYER = M7
 
 # Placement
+# Scan
+# Flip-flops become scan flip-flops after the first coarse placement, and the chains are stitched by location there.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_ROOT)/flow/scripts/scan_insert.tcl
+export ITQ_SCAN_CHAINS = clk {0 1 2 3} ring_clk {4}
+
 export PLACE_DENSITY = 0.55
 export HOLD_SLACK_MARGIN = 15
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_place.tcl

@@ -218,6 +218,41 @@ if {$level eq "itq_slice"} {
   expect {$scan_in == 5 && $scan_out == 5 && [$block findBTerm scan_en] ne "NULL"} "five scan chains declared ($scan_in in, $scan_out out)"
 }
 
+# Walk every scan chain back from its output to its input
+set chain_count [expr {$level eq "itq_slice" ? 4 : 5}]
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+set stitched 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set length 0
+  set reached ""
+  while {$net ne "NULL" && $length <= $scan_flops} {
+    if {[llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getIoType] eq "INPUT"} {
+      set reached [[lindex [$net getBTerms] 0] getName]
+      break
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![string match SDFH* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    incr length
+    set net [[[$driver getInst] findITerm SI] getNet]
+  }
+  incr stitched $length
+  expect {$reached eq "scan_in\[$chain\]" && $length > 0} "scan chain $chain runs from scan_in to scan_out through $length flip-flops"
+}
+expect {$stitched == $scan_flops} "every scan flip-flop is on a chain ($stitched of $scan_flops)"
+
 # Report
 if {[llength $misses]} {
   puts "FLOORPLAN CHECK FAIL: [llength $misses] of $checked checks missed"
