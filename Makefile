@@ -71,7 +71,7 @@ early: early-slice early-top
 
 # Check constraints and taps on the placed slice, after slice-place
 early-slice:
-	signoff run signoff/itq_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_THREADS) --out $(CHECKS)/itq_slice-early
+	signoff run signoff/itq_slice.toml --early $(SLICE_RESULTS)/3_4_place_resized.odb -j $(SIGNOFF_THREADS) --out $(CHECKS)/itq_slice-early
 
 # Check the top's constraints on its netlist
 early-top: top-synth
@@ -81,11 +81,11 @@ floorplan-check: floorplan-check-slice
 
 # Hold the placed slice to its floorplan and scan targets, after slice-place
 floorplan-check-slice:
-	LEVEL=itq_slice ODB=$(SLICE_RESULTS)/3_3_place_gp.odb CONFIG=flow/itq_slice/config.mk \
+	LEVEL=itq_slice ODB=$(SLICE_RESULTS)/3_4_place_resized.odb CONFIG=flow/itq_slice/config.mk \
 	  openroad -exit -no_splash flow/scripts/check_floorplan.tcl
 
 floorplan-check-top:
-	LEVEL=itq_top ODB=$(TOP_RESULTS)/3_3_place_gp.odb CONFIG=flow/itq_top/config.mk \
+	LEVEL=itq_top ODB=$(TOP_RESULTS)/3_4_place_resized.odb CONFIG=flow/itq_top/config.mk \
 	  openroad -exit -no_splash flow/scripts/check_floorplan.tcl
 
 include flow/slice.mk

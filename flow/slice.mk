@@ -6,7 +6,7 @@ FLOW_HOME ?= /opt/orfs/flow
 
 SLICE_WORK = $(ITQ_ROOT)/build/itq_slice
 SLICE_VIEWS = $(SLICE_WORK)/views
-SLICE_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
+SLICE_ORFS = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ITQ_ROOT)/flow/itq_slice/config.mk \
   WORK_HOME=$(SLICE_WORK) FLOW_VARIANT=base
 
@@ -18,9 +18,9 @@ slice-synth:
 slice-floorplan: slice-synth
 	$(SLICE_ORFS) floorplan
 
-# Stop after global placement, before scan insertion and the clock tree
+# Stop after global placement and the repair of long wires, before detailed placement and the clock tree
 slice-place: slice-floorplan
-	$(SLICE_ORFS) 3_3_place_gp
+	$(SLICE_ORFS) 3_4_place_resized
 	$(MAKE) -f $(SLICE_MAKEFILE) slice-report
 
 # Report the placed slice at the slow corner only

@@ -9,7 +9,7 @@ TOP_PROVISIONAL := $(TOP_ROOT)/build/itq_top/provisional
 # overwrites DONT_USE_CELLS, so it is given on the command line.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-TOP_ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+TOP_ORFS = $(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory \
   DESIGN_CONFIG=$(TOP_ROOT)/flow/itq_top/config.mk \
   WORK_HOME=$(TOP_WORK) \
   DONT_USE_CELLS='$(TOP_DONT_USE)'
@@ -35,16 +35,16 @@ top-floorplan: top-synth
 	@echo "top: floorplan"
 	$(TOP_ORFS) floorplan
 
-# Stop after global placement
+# Stop after global placement and the repair of long wires
 top-place: top-floorplan
 	@echo "top: global placement"
-	$(TOP_ORFS) 3_3_place_gp
+	$(TOP_ORFS) 3_4_place_resized
 
 # Draw the placed top
 top-picture:
 	@echo "top: writing runs/itq_top_place.png"
 	mkdir -p $(TOP_ROOT)/runs
-	QT_QPA_PLATFORM=offscreen ODB=$(TOP_WORK)/results/asap7/itq_top/base/3_3_place_gp.odb \
+	QT_QPA_PLATFORM=offscreen ODB=$(TOP_WORK)/results/asap7/itq_top/base/3_4_place_resized.odb \
 	  PNG=$(TOP_ROOT)/runs/itq_top_place.png openroad -exit -no_splash $(TOP_ROOT)/flow/itq_top/picture.tcl
 
 top-clean:

@@ -52,6 +52,14 @@ Runs
      - not routed
      - not run
      - 79,120 cells of its own before repair
+   * - ``top-place-2``
+     - global placement, LVT and RVT
+     - -3,255.7 ps
+     - -323,979 ps
+     - not timed
+     - not routed
+     - not run
+     - 61,672 cells of its own before repair
 
 Timing figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 30 ps
 of setup uncertainty and ideal clocks, before scan insertion. The SRAM
@@ -150,6 +158,22 @@ starts from flip-flops, and the compare has a cycle of its own. A pair
 spends one more cycle in the top, which the bench figures do not show
 (888 pairs per thousand cycles, latency 8 cycles). The top now maps to LVT
 and RVT, like the slice.
+
+``top-place-2`` placed the top after that change and after the merges were
+slimmed (61,672 cells). The directory's loop no longer shows. The worst
+paths now run from the bus relays to the slices' pins, unbuffered, because
+global placement only estimates its repairs and the flow stopped before
+the resizer::
+
+   458.1  458.1 ^ data_relay_east/out[221]$_DFF_P_/QN (DFFHQNx1_ASAP7_75t_L)
+  2760.7 3218.8 v data_relay_east/_0840_/Y (INVx3_ASAP7_75t_R)
+  1123.0 4341.8 v slices[4].slice/in_pair_data[218] (itq_slice)
+               -3255.7   slack (VIOLATED)
+
+Both levels therefore stop after ``3_4_place_resized`` now, where the
+resizer has buffered long wires and fixed slew and capacitance, and the
+placement reports are taken there. Global placement took 1,207 s with four
+threads and ended with a weighted routing congestion of 1.28.
 
 Floorplan check
 ---------------

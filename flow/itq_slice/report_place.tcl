@@ -1,7 +1,7 @@
 # Placed slice report
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_3_place_gp.odb 2_floorplan.sdc
+load_design 3_4_place_resized.odb 2_floorplan.sdc
 estimate_parasitics -placement
 
 # Report slack at the loaded corner

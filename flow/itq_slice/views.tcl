@@ -2,7 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_3_place_gp.odb
+read_db $::env(RESULTS_DIR)/3_4_place_resized.odb
 
 # Read the constraints without port drivers
 # write_timing_model would add the clock driver's delay to every arc of the view.
