@@ -23,7 +23,8 @@ module itq_directory (
   output logic         bus_rayop_end,
   output logic [7:0]   bus_rayop_entry,
   output logic         pair_accepted,
-  output logic         batch_sent
+  output logic         batch_sent,
+  input  logic         scan_en
 );
 
   localparam int SLICES = 8;
@@ -119,7 +120,7 @@ module itq_directory (
   // Entry state
   logic [ENTRIES-1:0] entry_valid;
   logic [ENTRIES-1:0] entry_due;
-  logic [ENTRIES-1:0][33:0] entry_line;
+  wire  [ENTRIES-1:0][33:0] entry_line;
   logic [ENTRIES-1:0][7:0]  entry_fill;
   logic [ENTRIES-1:0][7:0]  entry_age;
 
@@ -336,12 +337,31 @@ module itq_directory (
     end
   end
 
-  // Track the allocation target's line and hold free entries at their starting counts
+  // Load the held line into the allocation target through its own clock gate
+  // The target comes from registered state only, so the gate enables settle early in the cycle.
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : line_store
+    logic line_clk;
+
+    itq_clock_gate gate (
+      .clk          (clk),
+      .enable       (alloc_entry_onehot[entry]),
+      .test_enable  (scan_en),
+      .reset_active (reset),
+      .gated_clk    (line_clk)
+    );
+
+    logic [33:0] line;
+
+    always_ff @(posedge line_clk) begin
+      line <= held_line;
+    end
+
+    assign entry_line[entry] = line;
+  end
+
+  // Hold free entries at their starting counts
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (alloc_entry_onehot[entry]) begin
-        entry_line[entry] <= held_line;
-      end
       if (~entry_valid[entry]) begin
         entry_fill[entry] <= 8'd1;
         entry_age[entry] <= '0;

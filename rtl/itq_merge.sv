@@ -12,7 +12,8 @@ module itq_merge #(
   output logic                 out_valid,
   output logic [WIDTH-1:0]     out_data,
   output logic [$clog2(N)-1:0] out_index,
-  input  logic                 out_ready
+  input  logic                 out_ready,
+  input  logic                 scan_en
 );
 
   localparam int INDEX_WIDTH = $clog2(N);
@@ -20,7 +21,7 @@ module itq_merge #(
   logic [N-1:0]           hold_valid;
   logic [N-1:0]           hold_valid_next;
   logic [N-1:0]           hold_take;
-  logic [WIDTH-1:0]       hold_data [N];
+  wire  [WIDTH-1:0]       hold_data [N];
   logic [N-1:0]           after_last;
   logic [N-1:0]           masked_valid;
   logic [N-1:0]           grant_masked;
@@ -46,12 +47,25 @@ module itq_merge #(
     end
   end
 
+  // Clock each holding register only when it takes a word, which saves a multiplexer on every bit
   for (genvar i = 0; i < N; i++) begin : g_input
-    always_ff @(posedge clk) begin
-      if (in_valid[i] & in_ready[i]) begin
-        hold_data[i] <= in_data[i*WIDTH +: WIDTH];
-      end
+    logic hold_clk;
+
+    itq_clock_gate gate (
+      .clk          (clk),
+      .enable       (in_valid[i] & in_ready[i]),
+      .test_enable  (scan_en),
+      .reset_active (reset),
+      .gated_clk    (hold_clk)
+    );
+
+    logic [WIDTH-1:0] word;
+
+    always_ff @(posedge hold_clk) begin
+      word <= in_data[i*WIDTH +: WIDTH];
     end
+
+    assign hold_data[i] = word;
   end
 
   // Pick the first waiting input after the last winner

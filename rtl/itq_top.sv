@@ -129,7 +129,8 @@ module itq_top (
     .bus_rayop_end   (bus_rayop_end),
     .bus_rayop_entry (bus_rayop_entry),
     .pair_accepted   (pair_accepted),
-    .batch_sent      (batch_sent)
+    .batch_sent      (batch_sent),
+    .scan_en         (scan_en)
   );
 
   // Result distribution
@@ -253,7 +254,8 @@ module itq_top (
     .out_valid (ray_out_valid),
     .out_data  (ray_merge_data),
     .out_index (ray_merge_index),
-    .out_ready (ray_out_ready)
+    .out_ready (ray_out_ready),
+    .scan_en   (scan_en)
   );
 
   assign ray_out_data = {ray_merge_index, ray_merge_data};
@@ -270,7 +272,8 @@ module itq_top (
     .out_valid (hit_valid),
     .out_data  (hit_merge_data),
     .out_index (hit_merge_index),
-    .out_ready (hit_ready)
+    .out_ready (hit_ready),
+    .scan_en   (scan_en)
   );
 
   // Put the slice number back into the ray ID
