@@ -20,6 +20,9 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 if {[info exists ::env(SIGNOFF_MODE)]} {
   # Hold scan_en low at sign-off. The flow leaves it free, so that shift paths get hold repair too.
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # Skip setup from scan_en in the flow. It changes only in shift mode, whose constraints time it at 10 ns, and it fans out to every scan flop.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # Port drivers and loads
