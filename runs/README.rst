@@ -36,6 +36,14 @@ Runs
      - not routed
      - not run
      - 95.04 x 202.23 um, 53.8% utilization
+   * - ``slice-place-2``
+     - resizer, scan flip-flops in
+     - -116.8 ps
+     - -294,693 ps
+     - not timed
+     - not routed
+     - not run
+     - 95.04 x 217.35 um, 54% utilization
    * - ``top-synth-1``
      - synthesis, slices as black boxes
      -
@@ -174,6 +182,25 @@ Both levels therefore stop after ``3_4_place_resized`` now, where the
 resizer has buffered long wires and fixed slew and capacitance, and the
 placement reports are taken there. Global placement took 1,207 s with four
 threads and ended with a weighted routing congestion of 1.28.
+
+Scan in the slice
+-----------------
+
+``slice-place-2`` is the first slice run with scan. After the coarse first
+placement, ``scan_insert.tcl`` swapped all 10,399 flip-flops for SDFH scan
+flip-flops and stitched four chains of 2,600, 2,600, 2,600 and 2,599 by
+location. The outline now counts every flip-flop at its scan size, which
+made the slice 15 um taller (95.04 x 217.35 um). Every one of the worst
+paths started at ``scan_en``, which drives all 10,399 SE pins, while the
+paths between registers kept 59 ps of slack::
+
+   Startpoint: scan_en (input port clocked by clk)
+                            -116.8   slack (VIOLATED)
+
+``scan_en`` changes only in shift mode, where the shift constraints time it
+at 10 ns, and sign-off holds it at 0 in func. The flow's func constraints
+now skip its setup check and keep its hold check, so that the scan paths
+still get hold repair.
 
 Floorplan check
 ---------------
