@@ -83,6 +83,7 @@ module itq_tb;
   // Link behaviour
   int  pair_gap_percent;
   int  desc_req_stall_percent;
+  int  desc_req_stall_burst;
   int  desc_rsp_gap_percent;
   int  ray_out_stall_percent;
   int  result_gap_percent;
@@ -114,6 +115,7 @@ module itq_tb;
     .latency               (mem_latency),
     .jitter                (mem_jitter),
     .request_stall_percent (desc_req_stall_percent),
+    .request_stall_burst   (desc_req_stall_burst),
     .response_gap_percent  (desc_rsp_gap_percent),
     .generation            (generation),
     .desc_req_valid        (desc_req_valid),
@@ -837,6 +839,12 @@ module itq_tb;
       if ((cycle - start) % 5000 < 50) begin
         $display("progress: %s draining, cycle %0d, %0d rays in flight", phase, cycle, busy_count);
       end
+
+      // Stop early once a phase is stuck, because a lost or mismatched ray never drains
+      if (cycle - start > 40000 || (error_count > 0 && cycle - start > 5000)) begin
+        fail($sformatf("%s did not drain, %0d rays in flight", phase, busy_count));
+        finish_run();
+      end
     end
     wait_cycles(200);
     if (captured.size() > 0) begin
@@ -848,12 +856,24 @@ module itq_tb;
     $display("progress: %s drained at cycle %0d", phase, cycle);
   endtask
 
+  // Read a register of the idle block several times, every read must give the same value
+  task automatic ring_steady(input logic [6:0] address, input logic [31:0] value, input string name);
+    logic [31:0] data;
+    ring_expect(address, value, name);
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      ring_read(address, data);
+      if (data != value) begin
+        fail($sformatf("%s of the idle block reads %0d (%h) after %0d (%h)", name, data, data, value, value));
+      end
+    end
+  endtask
+
   // Compare the counters and status with the bench's own totals
   task automatic check_registers();
-    ring_expect(7'h04, 32'(pairs_accepted), "PAIR_COUNT");
-    ring_expect(7'h05, 32'(memory_requests), "BATCH_COUNT");
-    ring_expect(7'h06, 32'(hits_accepted), "HIT_COUNT");
-    ring_expect(7'h03, 32'(expected_status), "ERROR_STATUS");
+    ring_steady(7'h04, 32'(pairs_accepted), "PAIR_COUNT");
+    ring_steady(7'h05, 32'(memory_requests), "BATCH_COUNT");
+    ring_steady(7'h06, 32'(hits_accepted), "HIT_COUNT");
+    ring_steady(7'h03, 32'(expected_status), "ERROR_STATUS");
     $display("progress: registers checked (pairs %0d, batches %0d, hits %0d, status %b)", pairs_accepted,
              memory_requests, hits_accepted, expected_status);
   endtask
@@ -1108,13 +1128,16 @@ module itq_tb;
     check_registers();
   endtask
 
-  // Final hits of one slice while hit_ready is low
+  // Final hits of every slice while hit_ready is low
   task automatic test_hitstall();
     logic [291:0] rays [$];
     logic [291:0] held [$];
+    int hits_before;
     configure(1, 2);
     set_stalls(0);
     lower_auto = 0;
+
+    // Stall slice 3 alone with more results than it has slots
     for (int index = 0; index < 6; index++) begin
       directed_ray(8 * index + 3, 2, 2 * index, rays);
       foreach (rays[ray]) begin
@@ -1134,6 +1157,49 @@ module itq_tb;
       fail("final hits were accepted while hit_ready was low");
     end
     hold_hit = 0;
+    drain("hitstall one slice");
+
+    // Collect the transformed pairs of six rays in every slice
+    for (int index = 0; index < 6; index++) begin
+      for (int slice = 0; slice < 8; slice++) begin
+        claim_ray(8 * index + slice);
+        queue_pair(8 * index + slice, line_of(2 * index));
+        queue_pair(8 * index + slice, line_of(2 * index + 1));
+        queue_end(8 * index + slice);
+      end
+    end
+    while (captured.size() < 96) begin
+      @(negedge clk);
+    end
+
+    // Fill every slice's final-hit path, then its INC/END and result slots
+    $display("progress: hitstall, hit_ready held low");
+    hold_hit = 1;
+    for (int index = 0; index < 40; index++) begin
+      for (int slice = 0; slice < 8; slice++) begin
+        claim_ray(8 * (index + 10) + slice);
+        pair_queue.push_back({1'b1, 11'(8 * (index + 10) + slice), 258'(0)});
+      end
+    end
+    foreach (captured[index]) begin
+      send_result(random_result(int'(captured[index][288:278]), captured[index][277:264]), index);
+    end
+    captured.delete();
+    hits_before = hits_accepted;
+    wait_cycles(600);
+    if (hits_accepted != hits_before) begin
+      fail("final hits were accepted while hit_ready was low");
+    end
+
+    // Expect every held final hit soon after the release
+    hold_hit = 0;
+    for (int step = 0; step < 3000 && busy_count > 0; step++) begin
+      @(negedge clk);
+    end
+    if (busy_count > 0) begin
+      fail($sformatf("%0d final hits missing after the hit stall", busy_count));
+      finish_run();
+    end
     drain("hitstall");
     lower_auto = 1;
     result_delay_min = 1;
@@ -1175,11 +1241,43 @@ module itq_tb;
       end
     join
     drain("smallbatch");
+
+    // Give every slice a few one-pair batches while desc_req_ready is held low
+    // The first slice to request fills the port register and queues no second request behind it. A
+    // second round of 20 lines starts four slices further on, so every slice queues one in some round.
+    $display("progress: smallbatch, descriptor requests behind a held port");
+    for (int round = 0; round < 2; round++) begin
+      desc_req_stall_percent = 100;
+      for (int index = 0; index < 20; index++) begin
+        claim_ray(1500 + index);
+        queue_pair(1500 + index, line_of(200 + 20 * round + index));
+        queue_end(1500 + index);
+      end
+      wait_cycles(300);
+      desc_req_stall_percent = 0;
+      drain("smallbatch held port");
+    end
+
+    // Stall descriptor requests for long runs, so that slices queue a second request behind a held one
+    $display("progress: smallbatch, long descriptor request stalls");
+    desc_req_stall_percent = 4;
+    desc_req_stall_burst = 100;
+    traffic_defaults();
+    traffic_rays = 300;
+    traffic_concurrent = 16;
+    traffic_pairs_min = 1;
+    traffic_pairs_max = 3;
+    traffic_long_percent = 0;
+    traffic_lines = 64;
+    run_traffic();
+    drain("smallbatch stalls");
+    desc_req_stall_burst = 0;
     check_registers();
   endtask
 
   // Bins closing and reopening in one slice
   task automatic test_reopen();
+    int requests;
     configure(2, 1);
     set_stalls(0);
     ray_out_stall_percent = 10;
@@ -1197,6 +1295,56 @@ module itq_tb;
       run_traffic();
       drain("reopen");
     end
+    check_registers();
+
+    // Open a bin in every directory entry and give each line exactly FILL_THRESHOLD pairs
+    // AGE_LIMIT is at its maximum, so every bin closes by fill with all of its pairs and no line reopens.
+    $display("progress: reopen, every entry closed by fill");
+    configure(4, 255);
+    requests = memory_requests;
+    for (int round = 0; round < 4; round++) begin
+      for (int line = 0; line < 64; line++) begin
+        if (round == 0) begin
+          claim_ray(1000 + line);
+        end
+        queue_pair(1000 + line, line_of(100 + line));
+      end
+    end
+    for (int line = 0; line < 64; line++) begin
+      queue_end(1000 + line);
+    end
+    drain("reopen full directory");
+    if (memory_requests - requests != 64) begin
+      fail($sformatf("64 lines of 4 pairs with FILL_THRESHOLD 4 made %0d batches", memory_requests - requests));
+    end
+    check_registers();
+
+    // Fill every slice's bin queue while ray_out_ready is held low, then let it drain
+    // One line with FILL_THRESHOLD 128 puts a full bin in each slice in turn, so the port blocks only once
+    // every queue is full.
+    $display("progress: reopen, every bin queue full");
+    configure(128, 255);
+    ray_out_stall_percent = 100;
+    traffic_defaults();
+    traffic_rays = 16;
+    traffic_concurrent = 16;
+    traffic_pairs_min = 70;
+    traffic_pairs_max = 70;
+    traffic_long_percent = 0;
+    traffic_lines = 1;
+    traffic_id_base = 1100;
+    traffic_id_count = 16;
+    fork
+      run_traffic();
+      begin
+        wait_cycles(2500);
+        if (pair_ready) begin
+          $display("progress: note that the pair port was not blocked with ray_out_ready low");
+        end
+        ray_out_stall_percent = 10;
+      end
+    join
+    drain("reopen full queues");
     check_registers();
   endtask
 
@@ -1429,6 +1577,23 @@ module itq_tb;
     check_registers();
   endtask
 
+  // Print the totals and the verdict, then stop
+  task automatic finish_run();
+    error_count = error_count + memory_errors;
+    $display("progress: %0d pairs, %0d ray ends, %0d results, %0d final hits, lanes %0d %0d %0d %0d %0d %0d %0d %0d",
+             pairs_accepted, ends_accepted, results_accepted, hits_accepted, lane_count[0], lane_count[1],
+             lane_count[2], lane_count[3], lane_count[4], lane_count[5], lane_count[6], lane_count[7]);
+    $display("FIGURE cycles %0d", cycle);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end
+    else begin
+      $display("%0d errors", error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
   // Run
   initial begin
     test_name = "basic";
@@ -1470,6 +1635,7 @@ module itq_tb;
     latency_samples = 0;
     special_floats = 0;
     mem_jitter = 0;
+    desc_req_stall_burst = 0;
     result_delay_min = 1;
     result_delay_max = 60;
     lower_auto = 1;
@@ -1510,19 +1676,7 @@ module itq_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
-    error_count = error_count + memory_errors;
-    $display("progress: %0d pairs, %0d ray ends, %0d results, %0d final hits, lanes %0d %0d %0d %0d %0d %0d %0d %0d",
-             pairs_accepted, ends_accepted, results_accepted, hits_accepted, lane_count[0], lane_count[1],
-             lane_count[2], lane_count[3], lane_count[4], lane_count[5], lane_count[6], lane_count[7]);
-    $display("FIGURE cycles %0d", cycle);
-    if (error_count == 0) begin
-      $display("BENCH PASS");
-    end
-    else begin
-      $display("%0d errors", error_count);
-      $display("BENCH FAIL");
-    end
-    $finish;
+    finish_run();
   end
 
 endmodule

@@ -189,8 +189,19 @@ package itq_tb_fp_pkg;
   endfunction
 
   // Descriptor content of a line
+  // Make about one element in twenty an infinity or a NaN, which puts one in about half of the descriptors
   function automatic logic [31:0] matrix_element(input logic [33:0] line, input int row, input int column);
-    return float_from_hash(mix64({30'd0, line} ^ (64'(row * 4 + column + 1) << 40)), 1'b1);
+    logic [63:0] hash;
+    hash = mix64({30'd0, line} ^ (64'(row * 4 + column + 1) << 40));
+    if (hash[39:32] < 8'd13) begin
+      case (hash[41:40])
+        2'd0: return {hash[0], 8'hFF, 23'd0};
+        2'd1: return {hash[0], 8'hFF, hash[22:0] | 23'd1};
+        2'd2: return CANONICAL_NAN;
+        default: return {1'b1, 8'hFF, 23'd0};
+      endcase
+    end
+    return float_from_hash(hash, 1'b1);
   endfunction
 
   function automatic logic [13:0] descriptor_instance(input logic [33:0] line);

@@ -9,6 +9,7 @@ module itq_tb_memory
   input  int           latency,
   input  int           jitter,
   input  int           request_stall_percent,
+  input  int           request_stall_burst,
   input  int           response_gap_percent,
   input  logic [3:0]   generation,
   input  logic         desc_req_valid,
@@ -33,6 +34,7 @@ module itq_tb_memory
   logic [63:0] last_due;
   logic        second_beat;
   logic        seeded;
+  int          stall_left;
 
   function automatic logic [31:0] random32();
     random_state = random_state ^ (random_state >> 12);
@@ -51,6 +53,7 @@ module itq_tb_memory
     random_state = 64'd1;
     last_due = 0;
     second_beat = 0;
+    stall_left = 0;
     request_count = 0;
     outstanding = 0;
     error_count = 0;
@@ -75,6 +78,7 @@ module itq_tb_memory
       outstanding = 0;
       request_count = 0;
       second_beat = 0;
+      stall_left = 0;
       desc_req_ready <= 0;
       desc_rsp_valid <= 0;
     end
@@ -104,7 +108,19 @@ module itq_tb_memory
         last_due = due;
         pending.push_back('{line: desc_req_addr[39:6], due: due});
       end
-      desc_req_ready <= !chance(request_stall_percent);
+
+      // Stall requests for single cycles, or for runs of up to request_stall_burst cycles
+      if (stall_left > 0) begin
+        stall_left = stall_left - 1;
+        desc_req_ready <= 0;
+      end
+      else if (request_stall_burst > 0 && chance(request_stall_percent)) begin
+        stall_left = int'(random32() % 32'(request_stall_burst));
+        desc_req_ready <= 0;
+      end
+      else begin
+        desc_req_ready <= !chance(request_stall_percent);
+      end
 
       // Answer in order, two beats each
       presenting = desc_rsp_valid;
