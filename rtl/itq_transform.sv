@@ -236,10 +236,19 @@ module itq_transform #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (output_load) begin
-      ray_data <= ray_store[head_pointer];
-    end
+  // Load the output word through a clock gate, so that ray_ready drives one gate enable instead of 289 multiplexers
+  logic output_clk;
+
+  itq_clock_gate output_gate (
+    .clk          (clk),
+    .enable       (output_load),
+    .test_enable  (scan_en),
+    .reset_active (reset),
+    .gated_clk    (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    ray_data <= ray_store[head_pointer];
   end
 
 endmodule
