@@ -44,6 +44,14 @@ Runs
      - not routed
      - not run
      - 95.04 x 217.35 um, 54% utilization
+   * - ``slice-place-3``
+     - resizer, scan in, setup from ``scan_en`` skipped
+     - -66.8 ps
+     - -6,485 ps
+     - not timed
+     - not routed
+     - not run
+     - 95.04 x 217.35 um, 54% utilization
    * - ``top-synth-1``
      - synthesis, slices as black boxes
      -
@@ -201,6 +209,13 @@ paths between registers kept 59 ps of slack::
 at 10 ns, and sign-off holds it at 0 in func. The flow's func constraints
 now skip its setup check and keep its hold check, so that the scan paths
 still get hold repair.
+
+``slice-place-3`` repeated the run with that change. The paths between
+registers kept 34 ps, and the worst paths went back to ``fhit_ready``, now
+66.8 ps short, because the scan flip-flops made the slice taller and the
+ready's wire to the 127 output multiplexers longer. The ray and final-hit
+output words of the slice now load through a clock gate each, so a ready
+drives one gate enable instead of a multiplexer on every bit.
 
 Floorplan check
 ---------------
