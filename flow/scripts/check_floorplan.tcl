@@ -242,11 +242,22 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set driver $iterm
       }
     }
-    if {$driver eq "" || ![string match SDFH* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+
+    # Pass through the buffers and inverters that the resizer puts on chain nets
+    if {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+      continue
+    }
+    if {![string match SDFH* $master]} {
       break
     }
     incr length
-    set net [[[$driver getInst] findITerm SI] getNet]
+    set net [[$inst findITerm SI] getNet]
   }
   incr stitched $length
   expect {$reached eq "scan_in\[$chain\]" && $length > 0} "scan chain $chain runs from scan_in to scan_out through $length flip-flops"
