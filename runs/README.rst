@@ -52,6 +52,14 @@ Runs
      - not routed
      - not run
      - 95.04 x 217.35 um, 54% utilization
+   * - ``slice-place-4``
+     - resizer, scan in, clock-gated output words
+     - -19.8 ps
+     - -47.1 ps
+     - not timed
+     - not routed
+     - not run
+     - 95.04 x 217.35 um, 54.2% utilization
    * - ``top-synth-1``
      - synthesis, slices as black boxes
      -
@@ -217,10 +225,52 @@ ready's wire to the 127 output multiplexers longer. The ray and final-hit
 output words of the slice now load through a clock gate each, so a ready
 drives one gate enable instead of a multiplexer on every bit.
 
+``slice-place-4`` is the slice as it now stands: 61,550 cells after
+synthesis, scan in, WNS -19.8 ps and TNS -47.1 ps at the slow corner, with
+only four endpoints short. Global placement took 274 s on eight threads and
+ended with a weighted routing congestion of 1.18. The cells are 37.4% LVT
+and 62.6% RVT. The worst path is still the ready, now into the final-hit
+FIFO's count, and paths between registers keep 45 ps::
+
+   689.4  689.4 ^ input external delay
+     3.3  692.7 ^ fhit_ready (in)
+    60.4  753.1 ^ input563/Y (BUFx2_ASAP7_75t_R)
+    73.6  826.8 ^ hit_state/place9838/Y (BUFx6f_ASAP7_75t_R)
+    76.2  903.0 v hit_state/_06224_/Y (NOR2x1_ASAP7_75t_R)
+   ...
+    30.4 1109.8 ^ hit_state/_09040_/Y (AND2x2_ASAP7_75t_R)
+                 -19.8   slack (VIOLATED)
+
+.. list-table:: Slice placements
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - WNS
+     - TNS
+   * - ``slice-place-1``
+     - no scan, ideal clocks, stopped before the resizer
+     - -40.3 ps
+     - -3,335 ps
+   * - ``slice-place-2``
+     - scan in, through the resizer
+     - -116.8 ps
+     - -294,693 ps
+   * - ``slice-place-3``
+     - setup from ``scan_en`` skipped in the flow
+     - -66.8 ps
+     - -6,485 ps
+   * - ``slice-place-4``
+     - clock-gated output words
+     - -19.8 ps
+     - -47.1 ps
+
 Floorplan check
 ---------------
 
-``make floorplan-check-slice`` passes its 40 checks on ``slice-place-1``.
+``make floorplan-check-slice`` passes its 45 checks on ``slice-place-4``,
+among them the four scan chains walked from ``scan_out`` back to ``scan_in``
+(2,600, 2,600, 2,600 and 2,599 flip-flops, every scan flip-flop on one).
 Given the floorplan database before macro placement and a copy of the
 configuration with ``MAX_ROUTING_LAYER`` set to M7, it reports 26 misses and
 exits with 1, as it should.
