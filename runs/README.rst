@@ -377,7 +377,7 @@ the check failed. The survivors and what each needs:
    * - launch pointer held
      - a check of launch order when several bins are due at once
    * - ``merge_valid`` stuck at 1 before the final-hit push
-     - not yet analysed
+     - none, see ``mutants-3`` below
    * - INC/END FIFO ``full`` stuck at 0, relay reset value, counter bit 26,
        empty bin head, a constant bit that is already 0, clock-gate enable
        stuck at 1
@@ -385,6 +385,42 @@ the check failed. The survivors and what each needs:
        FIFO from filling, the slices are still in reset while the relay
        shows its reset value, and the others change only unused values or
        power
+
+``mutants-2`` repeated the run on the slimmed merges and scored the same
+24 of 30 and 13 of 20. The bench then gained the tests listed above:
+special values in descriptor matrices, repeated counter reads once idle,
+descriptor requests held back while every slice has one-pair batches,
+final hits stalled on all eight slices while pairs and ray ends keep
+coming, exact batch counts against ``FILL_THRESHOLD``, and every slice's
+queue filled behind a stalled ray output. ``mutants-3`` on the current RTL
+and bench took 860 s with five threads and passes both bars: 27 of 30 in
+the draw over all modules and 15 of 20 in control logic.
+
+.. list-table:: Survivors of ``mutants-3``
+   :header-rows: 1
+
+   * - Mutant
+     - Why no test at the ports sees it
+   * - INC/END FIFO ``full`` stuck at 0
+     - the directory holds exactly 8 credits for the 8 slots, so a push
+       never meets a full FIFO
+   * - ``merge_valid`` stuck at 1 before the final-hit push
+     - a release needs an operation flag, which is set only with
+       ``merge_valid``
+   * - relay reset value of slice 0's pair valid
+     - the slices leave reset two cycles after the relay, so they never see
+       it
+   * - empty bin's head written without a pair
+     - an empty bin's head is never read and is rewritten by its next pair
+   * - launch pointer held
+     - only the order among bins due in the same cycle changes, and every
+       order is legal
+   * - a constant bit of the pipeline phase that is already 0
+     - it changes nothing
+   * - hit-state SRAM clock gate held on
+     - power only, since the SRAM acts on its enables
+   * - ray merge pointer reset after an idle cycle
+     - only the order across lanes changes, and that order is free
 
 Protocol models
 ---------------
