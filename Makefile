@@ -91,8 +91,17 @@ floorplan-check-top:
 include flow/slice.mk
 include flow/top.mk
 
-# Layout checks of the continuous integration
-.PHONY: ci-layout ci-slice ci-top
+# Checks of the continuous integration
+# The bench and mutant checks of both levels run beside the layout steps.
+.PHONY: ci-checks ci-checks-top ci-checks-slice ci-layout ci-slice ci-top
+
+ci-checks: ci-checks-top ci-checks-slice ci-layout
+
+ci-checks-top:
+	signoff run signoff/itq_top.toml --only lock,design,bench,mutants -j 3 --out $(CHECKS)/itq_top-ci
+
+ci-checks-slice:
+	signoff run signoff/itq_slice.toml --only lock,design,bench,mutants -j 3 --out $(CHECKS)/itq_slice-ci
 
 ci-layout: ci-slice ci-top
 

@@ -96,7 +96,11 @@ foreach inst [$::scan_block getInsts] {
   set root [scan_clock_root [dict get $nets CLK]]
   dict lappend flops $root $inst
 }
-puts "Scan: swapped [expr {[join [lmap {root list} $flops {llength $list}] +] + 0}] flip-flops, kept $kept synchronizer stages"
+set swapped 0
+dict for {root members} $flops {
+  incr swapped [llength $members]
+}
+puts "Scan: swapped $swapped flip-flops, kept $kept synchronizer stages"
 
 # Stitch each clock's flip-flops into its chains
 # Each chain takes a vertical band of the core and snakes through it in rows, so its wires stay short.
