@@ -422,6 +422,13 @@ the draw over all modules and 15 of 20 in control logic.
    * - ray merge pointer reset after an idle cycle
      - only the order across lanes changes, and that order is free
 
+``slice-mutants-1`` ran the slice's own draw through the top's bench in
+283 s with four threads and passes both bars: 28 of 30 over all modules and
+18 of 20 in control logic. Its survivors are a constant in the ray buffer's
+space check, one bit of a pipeline's clock-gate enable (power only), a
+record kept open on an END that would open it anyway, and a phase bit that
+is already 0.
+
 Protocol models
 ---------------
 
