@@ -424,10 +424,13 @@ the draw over all modules and 15 of 20 in control logic.
 
 ``slice-mutants-1`` ran the slice's own draw through the top's bench in
 283 s with four threads and passes both bars: 28 of 30 over all modules and
-18 of 20 in control logic. Its survivors are a constant in the ray buffer's
-space check, one bit of a pipeline's clock-gate enable (power only), a
-record kept open on an END that would open it anyway, and a phase bit that
-is already 0.
+18 of 20 in control logic. One survivor, a constant in the ray buffer's
+space check that leaves one of its five entries unused, lowered the
+workload to 820 pairs per thousand cycles without failing the run. The
+workload run now fails below the goal of 850, and with that mutant switched
+on it stops with BENCH FAIL at 820. The other survivors are one bit of a
+pipeline's clock-gate enable (power only), the END term of the hit-state
+merge's open flag, and a phase bit that is already 0.
 
 Protocol models
 ---------------

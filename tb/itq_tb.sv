@@ -1099,6 +1099,10 @@ module itq_tb;
         start_pairs = rays_transformed;
         wait_cycles(window);
         $display("FIGURE pairs_per_kcycle %0d", (rays_transformed - start_pairs) * 1000 / window);
+        if ((rays_transformed - start_pairs) * 1000 / window < 850) begin
+          fail($sformatf("the workload reaches %0d pairs per thousand cycles, goal 850",
+                         (rays_transformed - start_pairs) * 1000 / window));
+        end
       end
     join
     drain("workload");
