@@ -428,9 +428,11 @@ the draw over all modules and 15 of 20 in control logic.
 space check that leaves one of its five entries unused, lowered the
 workload to 820 pairs per thousand cycles without failing the run. The
 workload run now fails below the goal of 850, and with that mutant switched
-on it stops with BENCH FAIL at 820. The other survivors are one bit of a
-pipeline's clock-gate enable (power only), the END term of the hit-state
-merge's open flag, and a phase bit that is already 0.
+on it stops with BENCH FAIL at 820. Of the other survivors, the END term
+of the hit-state merge's open flag can only leave an idle record marked
+open with all its fields zero, which then behaves exactly like an idle
+one, and the phase bit is already 0. The last, one bit of a pipeline's
+clock-gate enable, was not analysed. No test found to reach it.
 
 Protocol models
 ---------------
