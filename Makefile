@@ -47,7 +47,7 @@ TOP_RESULTS = build/itq_top/results/asap7/itq_top/base
 SIGNOFF_THREADS ?= 4
 
 .PHONY: bench bench-top bench-slice mutants mutants-top mutants-slice early early-slice early-top \
-  floorplan-check floorplan-check-slice floorplan-check-top
+  floorplan-check floorplan-check-slice floorplan-check-top scan-shift-slice
 
 bench: bench-top bench-slice
 
@@ -84,6 +84,12 @@ floorplan-check-slice:
 	LEVEL=itq_slice ODB=$(SLICE_RESULTS)/3_4_place_resized.odb CONFIG=flow/itq_slice/config.mk \
 	  openroad -exit -no_splash flow/scripts/check_floorplan.tcl
 
+# Shift a random pattern through every scan chain of the placed slice
+scan-shift-slice:
+	ODB=$(SLICE_RESULTS)/3_4_place_resized.odb NETLIST=build/itq_slice/placed.v \
+	  openroad -exit -no_splash flow/scripts/write_netlist.tcl
+	python3 flow/scripts/scan_shift.py build/itq_slice/placed.v --module itq_slice --chains 4
+
 floorplan-check-top:
 	LEVEL=itq_top ODB=$(TOP_RESULTS)/3_4_place_resized.odb CONFIG=flow/itq_top/config.mk \
 	  openroad -exit -no_splash flow/scripts/check_floorplan.tcl
@@ -108,6 +114,7 @@ ci-layout: ci-slice ci-top
 ci-slice:
 	$(MAKE) slice-place
 	$(MAKE) floorplan-check-slice
+	$(MAKE) scan-shift-slice
 	$(MAKE) early-slice
 
 ci-top:
