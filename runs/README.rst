@@ -265,6 +265,19 @@ FIFO's count, and paths between registers keep 45 ps::
      - -19.8 ps
      - -47.1 ps
 
+Scan shift
+----------
+
+``make scan-shift-slice`` writes the netlist of the placed slice and
+simulates scan shift through it (``flow/scripts/scan_shift.py``). It
+traces each scan flip-flop's SI back through buffers and inverters, shifts
+a random pattern into the four chains from an unknown state, and finds each
+chain's length and polarity from ``scan_out``. On ``slice-place-4`` it
+shifts all 10,399 scan flip-flops in 24 s: three chains of 2,600 that do
+not invert and one of 2,599 that does. With the SI of one flip-flop moved
+to a stray net, it reports chain 0 broken and 7,799 of 10,399 flip-flops
+shifted, and exits with 1.
+
 Floorplan check
 ---------------
 
@@ -432,7 +445,7 @@ on it stops with BENCH FAIL at 820. Of the other survivors, the END term
 of the hit-state merge's open flag can only leave an idle record marked
 open with all its fields zero, which then behaves exactly like an idle
 one, and the phase bit is already 0. The last, one bit of a pipeline's
-clock-gate enable, was not analysed. No test found to reach it.
+clock-gate enable, was not analysed, and no test reaches it yet.
 
 Protocol models
 ---------------
