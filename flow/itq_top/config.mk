@@ -33,6 +33,9 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES = itq_slice
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+# The stock adder map builds counters as ripple chains of half adders, so ABC maps the adders instead.
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
 
 # Constraints
 TOP_SDC := $(TOP_ROOT)/constraints/itq_top_func.sdc
