@@ -36,6 +36,22 @@ Runs
      - not routed
      - not run
      - 95.04 x 202.23 um, 53.8% utilization
+   * - ``top-synth-2``
+     - synthesis, merges and directory lines clock-gated
+     -
+     -
+     -
+     -
+     -
+     - 46,550 cells of its own (46,542 in signoff's size check)
+   * - ``top-place-3``
+     - resizer, scan in, LVT and RVT
+     - -1,115.9 ps
+     - -152,234 ps
+     - not timed
+     - not routed
+     - not run
+     - 533.09 x 530.01 um L, 173,038 um2 of design area
    * - ``slice-place-2``
      - resizer, scan flip-flops in
      - -116.8 ps
@@ -277,6 +293,32 @@ shifts all 10,399 scan flip-flops in 24 s: three chains of 2,600 that do
 not invert and one of 2,599 that does. With the SI of one flip-flop moved
 to a stray net, it reports chain 0 broken and 7,799 of 10,399 flip-flops
 shifted, and exits with 1.
+
+``top-synth-2`` counts 46,550 cells after the merges' holding registers
+and the directory's stored lines were clock-gated, and signoff's size
+check passes at 46,542 (at most 54,000, buffers and ties aside). The plan's
+36,000 and the requirements' 18,000 are still missed.
+
+``top-place-3`` placed ``top-synth-2`` with scan: 11,711 scan flip-flops
+in four chains on ``clk`` (2,879, 2,879, 2,879 and 2,876) and 198 on
+``ring_clk``, with the 24 synchronizer stages left out. The L is
+533.09 x 530.01 um with the notch from x = 319.68 um and below
+y = 238.68 um, so it is 40.0% of the width and 45.0% of the height. The
+strip is 69.93 um wide and the channels between slices 11.664 um. Global
+placement took 714 s and ended with a weighted routing congestion of
+1.36. The worst paths were the 32-bit status counters, which the stock
+adder map had built as ripple chains of half adders::
+
+    73.2   73.2 v register_block/core/batch_count[1]$_SDFFE_PP0P_/QN (SDFHx1_ASAP7_75t_L)
+    48.6  173.7 v register_block/core/_1319_/CON (HAxp5_ASAP7_75t_L)
+   ...
+    42.3 1452.1 v register_block/core/_1324_/CON (HAxp5_ASAP7_75t_L)
+               -1115.9   slack (VIOLATED)
+
+The top now synthesizes without the adder map, as the slice already did.
+
+.. image:: itq_top_place.png
+   :width: 420
 
 Floorplan check
 ---------------
