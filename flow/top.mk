@@ -46,6 +46,7 @@ top-picture:
 	mkdir -p $(TOP_ROOT)/runs
 	QT_QPA_PLATFORM=offscreen ODB=$(TOP_WORK)/results/asap7/itq_top/base/3_4_place_resized.odb \
 	  PNG=$(TOP_ROOT)/runs/itq_top_place.png openroad -exit -no_splash $(TOP_ROOT)/flow/itq_top/picture.tcl
+	convert $(TOP_ROOT)/runs/itq_top_place.png -resize 420x -colors 16 PNG8:$(TOP_ROOT)/runs/itq_top_place.png
 
 top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/objects $(TOP_WORK)/reports
