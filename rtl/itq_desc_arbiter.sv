@@ -13,14 +13,16 @@ module itq_desc_arbiter (
   input  logic [255:0]    desc_rsp_data,
   output logic            desc_rsp_ready,
   output logic [7:0]      bus_desc_valid,
-  output logic [127:0]    bus_desc_data
+  output logic [127:0]    bus_desc_data,
+  input  logic            scan_en
 );
 
   localparam int OUTSTANDING = 16;
 
   logic [7:0]   skid_valid;
   logic [7:0]   skid_ready;
-  logic [33:0]  skid_line [8];
+  wire  [33:0]  skid_line [8];
+  logic [7:0]   hold_valid_next;
   logic [7:0]   after_last;
   logic [7:0]   masked_valid;
   logic [7:0]   grant_masked;
@@ -51,20 +53,37 @@ module itq_desc_arbiter (
   logic         send_high;
   logic         second_beat;
 
-  // Register every request ready
+  // Hold one request for each slice behind a registered ready
+  // A slice sends at most one request every two cycles, so one word each is enough.
+  assign hold_valid_next = (skid_valid & ~skid_ready) | (req_valid & req_ready);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      skid_valid <= '0;
+      req_ready <= '0;
+    end else begin
+      skid_valid <= hold_valid_next;
+      req_ready <= ~hold_valid_next;
+    end
+  end
+
   for (genvar i = 0; i < 8; i++) begin : g_request
-    itq_skid_buffer #(
-      .WIDTH (34)
-    ) skid (
-      .clk       (clk),
-      .reset     (reset),
-      .in_valid  (req_valid[i]),
-      .in_ready  (req_ready[i]),
-      .in_data   (req_line[i*34 +: 34]),
-      .out_valid (skid_valid[i]),
-      .out_ready (skid_ready[i]),
-      .out_data  (skid_line[i])
+    logic        hold_clk;
+    logic [33:0] line;
+
+    itq_clock_gate gate (
+      .clk          (clk),
+      .enable       (req_valid[i] & req_ready[i]),
+      .test_enable  (scan_en),
+      .reset_active (reset),
+      .gated_clk    (hold_clk)
     );
+
+    always_ff @(posedge hold_clk) begin
+      line <= req_line[i*34 +: 34];
+    end
+
+    assign skid_line[i] = line;
   end
 
   // Pick the first waiting slice after the last winner
@@ -124,11 +143,20 @@ module itq_desc_arbiter (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (request_load) begin
-      request_line <= grant_line;
-      request_slice <= grant_index;
-    end
+  // Load the port register through a clock gate, so that desc_req_ready drives one enable
+  logic request_clk;
+
+  itq_clock_gate request_gate (
+    .clk          (clk),
+    .enable       (request_load),
+    .test_enable  (scan_en),
+    .reset_active (reset),
+    .gated_clk    (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request_line <= grant_line;
+    request_slice <= grant_index;
   end
 
   // Count a request from the port register until its last bus beat

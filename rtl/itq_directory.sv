@@ -287,19 +287,28 @@ module itq_directory (
   logic [ENTRIES-1:0][8:0] fill_margin;
   logic                    threshold_one;
 
-  assign threshold_one = (fill_threshold == 8'd1);
+  // Register the configuration next to the entries, because it arrives from the register block across the strip
+  logic [7:0] threshold;
+  logic [7:0] limit;
+
+  always_ff @(posedge clk) begin
+    threshold <= fill_threshold;
+    limit <= age_limit;
+  end
+
+  assign threshold_one = (threshold == 8'd1);
 
   // Compare fill + 1 with the threshold once, for the bumped and the held count alike
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       fill_plus_one[entry] = entry_fill[entry] + 8'd1;
-      fill_margin[entry] = {1'b0, fill_plus_one[entry]} - {1'b0, fill_threshold};
+      fill_margin[entry] = {1'b0, fill_plus_one[entry]} - {1'b0, threshold};
       if (~entry_valid[entry]) begin
         due_next[entry] = threshold_one;
       end else if (entry_bump[entry]) begin
-        due_next[entry] = ~fill_margin[entry][8] | (entry_age[entry] >= age_limit);
+        due_next[entry] = ~fill_margin[entry][8] | (entry_age[entry] >= limit);
       end else begin
-        due_next[entry] = (~fill_margin[entry][8] & (fill_margin[entry] != 9'd0)) | (entry_age[entry] >= age_limit);
+        due_next[entry] = (~fill_margin[entry][8] & (fill_margin[entry] != 9'd0)) | (entry_age[entry] >= limit);
       end
     end
   end

@@ -168,7 +168,8 @@ module itq_top (
     .desc_rsp_data  (desc_rsp_data),
     .desc_rsp_ready (desc_rsp_ready),
     .bus_desc_valid (bus_desc_valid),
-    .bus_desc_data  (bus_desc_data)
+    .bus_desc_data  (bus_desc_data),
+    .scan_en        (scan_en)
   );
 
   // Relay the bus valids toward the slices
@@ -278,7 +279,14 @@ module itq_top (
 
   // Put the slice number back into the ray ID
   assign hit_data = {hit_merge_data[126:119], hit_merge_index, hit_merge_data[118:0]};
-  assign hit_accepted = hit_valid & hit_ready;
+  // Count final hits a cycle late, to keep hit_ready off the counter's carry chain
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      hit_accepted <= 1'b0;
+    end else begin
+      hit_accepted <= hit_valid & hit_ready;
+    end
+  end
 
   // Slices
   logic [SLICES*3-1:0] slice_error;
