@@ -52,6 +52,14 @@ Runs
      - not routed
      - not run
      - 533.09 x 530.01 um L, 173,038 um2 of design area
+   * - ``top-place-4``
+     - resizer, adders mapped by ABC
+     - -551.6 ps
+     - -144,888 ps
+     - not timed
+     - not routed
+     - not run
+     - 48,344 cells of its own after synthesis
    * - ``slice-place-2``
      - resizer, scan flip-flops in
      - -116.8 ps
@@ -319,6 +327,38 @@ The top now synthesizes without the adder map, as the slice already did.
 
 .. image:: itq_top_place.png
    :width: 420
+
+``top-place-4`` synthesized the top without the adder map (48,344 cells)
+and placed it. The counters' carry chains were gone, and three kinds of
+path were left, each with a plain cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Slack
+     - Cause and change
+   * - ``hit_ready`` to the 32-bit hit counter
+     - -551.6 ps
+     - the counter counted port transfers in the same cycle; it now counts
+       them a cycle late
+   * - ``desc_req_ready`` to the arbiter's request skid buffers
+     - -394.0 ps
+     - the ready reached every skid buffer's output multiplexers; the
+       arbiter now holds one request per slice in clock-gated storage
+       behind a registered ready, and its port register loads through a
+       clock gate
+   * - the register block's ``FILL_THRESHOLD`` to the directory's due flags
+     - -234.3 ps
+     - 450 ps of wire across the strip came before the compare; the
+       directory now registers the threshold and age limit next to its
+       entries
+   * - ``ray_out_ready`` to the ray merge's output word
+     - -4.6 ps
+     - left to the repair after the clock tree
+   * - ``desc_rsp_ready`` to its pin
+     - -8.9 ps
+     - left to the repair after the clock tree
 
 Floorplan check
 ---------------
