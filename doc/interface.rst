@@ -694,7 +694,9 @@ The data field of a write done carries no information.
 Unused bits read 0. Writes to 0x04 to 0x06 are ignored, and every request
 to the node gets its response. The age of a bin counts ticks since it was
 allocated and saturates, so an age launch falls within one tick of
-``AGE_LIMIT`` times 16 cycles.
+``AGE_LIMIT`` times 16 cycles. A bin takes ``FILL_THRESHOLD`` and
+``AGE_LIMIT`` as they stand when it is allocated, so a new value applies to
+bins allocated after it reaches the core.
 
 Configuration (``CONTROL``, ``FILL_THRESHOLD``, ``AGE_LIMIT`` and the clear
 mask of ``ERROR_STATUS``) belongs to the ring domain. It crosses to the

@@ -97,8 +97,12 @@ Directory
 ---------
 
 The directory has 64 entries, and entry ``e`` is bin ``e[2:0]`` of slice
-``e[5:3]``. An entry holds a valid bit, a 34-bit key (``desc_line``), a fill
-count of 8 bits and a saturating age counter in ticks of 16 cycles. A
+``e[5:3]``. An entry holds a valid bit, a 34-bit key (``desc_line``), and
+two counters loaded at allocation that count down to zero: the pairs still
+needed to reach ``FILL_THRESHOLD`` and the ticks of 16 cycles still needed
+to reach ``AGE_LIMIT``. An entry is due when either reaches zero, so each
+due flag is a compare with zero and the configuration only reaches the
+counters' load multiplexers. A
 message passes the two-slot input stage and then waits in a decision
 register. While it is still in the input stage, its key is compared with
 all valid entries, and the hit vector is registered with it. The vector is

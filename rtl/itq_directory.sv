@@ -121,8 +121,8 @@ module itq_directory (
   logic [ENTRIES-1:0] entry_valid;
   logic [ENTRIES-1:0] entry_due;
   wire  [ENTRIES-1:0][33:0] entry_line;
-  logic [ENTRIES-1:0][7:0]  entry_fill;
-  logic [ENTRIES-1:0][7:0]  entry_age;
+  logic [ENTRIES-1:0][7:0]  entry_need;
+  logic [ENTRIES-1:0][7:0]  entry_age_left;
 
   // Credits per slice
   logic [SLICES-1:0] queue_available;
@@ -282,33 +282,28 @@ module itq_directory (
   end
 
   // Prepare the due flags of the next cycle
-  logic [ENTRIES-1:0]      due_next;
-  logic [ENTRIES-1:0][7:0] fill_plus_one;
-  logic [ENTRIES-1:0][8:0] fill_margin;
-  logic                    threshold_one;
+  // Each entry counts down the pairs and ticks it still needs, loaded at allocation, so that the
+  // configuration only reaches the entries' load multiplexers and each due flag is a compare with zero.
+  logic [ENTRIES-1:0] due_next;
+  logic [7:0]         threshold_less_one;
+  logic [7:0]         limit;
+  logic               threshold_one;
 
   // Register the configuration next to the entries, because it arrives from the register block across the strip
-  logic [7:0] threshold;
-  logic [7:0] limit;
-
   always_ff @(posedge clk) begin
-    threshold <= fill_threshold;
+    threshold_less_one <= fill_threshold - 8'd1;
+    threshold_one <= (fill_threshold == 8'd1);
     limit <= age_limit;
   end
 
-  assign threshold_one = (threshold == 8'd1);
-
-  // Compare fill + 1 with the threshold once, for the bumped and the held count alike
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      fill_plus_one[entry] = entry_fill[entry] + 8'd1;
-      fill_margin[entry] = {1'b0, fill_plus_one[entry]} - {1'b0, threshold};
       if (~entry_valid[entry]) begin
         due_next[entry] = threshold_one;
       end else if (entry_bump[entry]) begin
-        due_next[entry] = ~fill_margin[entry][8] | (entry_age[entry] >= limit);
+        due_next[entry] = (entry_need[entry][7:1] == 7'd0) | (entry_age_left[entry] == 8'd0);
       end else begin
-        due_next[entry] = (~fill_margin[entry][8] & (fill_margin[entry] != 9'd0)) | (entry_age[entry] >= limit);
+        due_next[entry] = (entry_need[entry] == 8'd0) | (entry_age_left[entry] == 8'd0);
       end
     end
   end
@@ -368,18 +363,18 @@ module itq_directory (
     assign entry_line[entry] = line;
   end
 
-  // Hold free entries at their starting counts
+  // Hold free entries at their starting counts, and count down while they are open
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       if (~entry_valid[entry]) begin
-        entry_fill[entry] <= 8'd1;
-        entry_age[entry] <= '0;
+        entry_need[entry] <= threshold_less_one;
+        entry_age_left[entry] <= limit;
       end else begin
-        if (entry_bump[entry]) begin
-          entry_fill[entry] <= fill_plus_one[entry];
+        if (entry_bump[entry] & (entry_need[entry] != 8'd0)) begin
+          entry_need[entry] <= entry_need[entry] - 8'd1;
         end
-        if (tick & ~&entry_age[entry]) begin
-          entry_age[entry] <= entry_age[entry] + 8'd1;
+        if (tick & (entry_age_left[entry] != 8'd0)) begin
+          entry_age_left[entry] <= entry_age_left[entry] - 8'd1;
         end
       end
     end
