@@ -60,6 +60,14 @@ Runs
      - not routed
      - not run
      - 48,344 cells of its own after synthesis
+   * - ``top-place-5``
+     - resizer, ready and configuration paths shortened
+     - -165.6 ps
+     - -26,987 ps
+     - not timed
+     - not routed
+     - not run
+     -
    * - ``slice-place-2``
      - resizer, scan flip-flops in
      - -116.8 ps
@@ -359,6 +367,25 @@ path were left, each with a plain cause:
    * - ``desc_rsp_ready`` to its pin
      - -8.9 ps
      - left to the repair after the clock tree
+
+``top-place-5`` took those changes. The port paths were gone from the
+worst list, and the directory's due flags were left: the registered
+threshold fanned out through buffers across the strip to 64
+subtract-and-compare circuits::
+
+    58.0   58.0 ^ directory/threshold[1]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+   109.2  208.1 ^ directory/place31726/Y (BUFx6f_ASAP7_75t_R)
+   111.8  418.7 v directory/_27108_/Y (AND2x2_ASAP7_75t_R)
+    76.2  739.2 v directory/place25084/Y (BUFx6f_ASAP7_75t_R)
+   ...
+    26.1 1242.9 ^ directory/entry_due[39]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L)
+                 -165.6   slack (VIOLATED)
+
+Each entry now loads the pairs and ticks it still needs at allocation and
+counts them down, so a due flag is a compare with zero and the threshold
+only reaches the counters' load multiplexers. A new ``FILL_THRESHOLD`` or
+``AGE_LIMIT`` then applies to bins allocated after it arrives, which the
+interface specification now states.
 
 Floorplan check
 ---------------
