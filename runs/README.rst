@@ -68,6 +68,14 @@ Runs
      - not routed
      - not run
      -
+   * - ``top-place-6``
+     - resizer, due flags counted down
+     - -213.5 ps
+     - -22,343 ps
+     - not timed
+     - not routed
+     - not run
+     - 42,204 cells of its own after synthesis, 172,564 um2 of design area
    * - ``slice-place-2``
      - resizer, scan flip-flops in
      - -116.8 ps
@@ -386,6 +394,39 @@ counts them down, so a due flag is a compare with zero and the threshold
 only reaches the counters' load multiplexers. A new ``FILL_THRESHOLD`` or
 ``AGE_LIMIT`` then applies to bins allocated after it arrives, which the
 interface specification now states.
+
+``top-place-6`` is the top as it now stands, and it misses the 57 ps
+allowed at this stage. The due flags are no longer among the worst paths.
+The worst path is now the directory's decision loop itself: from the
+registered hit vector through the 64-way reduction and the accept decision
+to a slice's queue credit counter, with three long wires of 106 to 166 ps
+between the strip's two halves::
+
+   103.2  103.2 ^ directory/hit[16]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+   156.0  337.8 ^ directory/_17071_/Y (AND5x1_ASAP7_75t_R)
+    60.5  592.7 ^ directory/place20925/Y (BUFx6f_ASAP7_75t_R)
+   106.5  699.2 ^ directory/_23176_/Y (AND2x2_ASAP7_75t_L)
+   166.1  947.0 ^ directory/_27836_/Y (OA21x2_ASAP7_75t_R)
+   144.6 1138.7 ^ directory/credit[3].queue/place20345/Y (BUFx2_ASAP7_75t_R)
+    23.6 1303.1 ^ directory/credit[3].queue/_109_/Y (AO21x1_ASAP7_75t_L)
+                 -213.5   slack (VIOLATED)
+
+Eight endpoints are short, all credit counters of the directory. The next
+step is to keep the directory together in the middle of the strip (a
+placement region or a keep-together group), and to take the credit
+counters off the loop by counting the accepted messages a cycle late
+against a credit flag that already allows for one message in flight. It
+was not run in this session. The top counts 42,204 cells after synthesis,
+56.2% LVT and 43.8% RVT, and global placement took 674 s with four threads
+and ended with a weighted routing congestion of 1.31.
+
+``make floorplan-check-top`` passes its 27 checks on ``top-place-6``: eight
+fixed slices, every channel 11.66 um, the L with six corners, all 1,244
+signal pins on their edges, routing to M7 with supply to M9, and five scan
+chains (2,813, 2,813, 2,813 and 2,812 flip-flops on ``clk`` and 198 on
+``ring_clk``), every scan flip-flop on one. Its first run counted the L's
+corners wrongly, because the die polygon's point list is a vector that
+repeats its first corner; the check now reads its size.
 
 Floorplan check
 ---------------

@@ -177,9 +177,10 @@ if {$level eq "itq_slice"} {
   }
 
   # L outline
+  # The polygon's point list repeats its first corner at the end
   set polygon [$block getDieAreaPolygon]
-  set points [llength [$polygon getPoints]]
-  expect {$points == 6} "die is an L with six corners ($points)"
+  set points [[$polygon getPoints] size]
+  expect {$points == 7} "die is an L with six corners ([expr {$points - 1}])"
   set width [microns [$die dx]]
   set height [microns [$die dy]]
   puts [format "Bounding box %.2f x %.2f um" $width $height]

@@ -13,14 +13,14 @@ Each figure names the run that made it, as recorded in `runs/README.rst`. Timing
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Slice timing, placed with scan | WNS no worse than -57 ps at 1.149 ns | -19.8 ps, TNS -47.1 ps | `slice-place-4` |
-| Top timing, placed with scan | WNS no worse than -57 ps at 1.149 ns | TOP_WNS | `top-place-4` |
+| Top timing, placed with scan | WNS no worse than -57 ps at 1.149 ns | -213.5 ps, TNS -22,343 ps (miss) | `top-place-6` |
 | Sustained pairs per thousand cycles | at least 850 | 888 | `bench-2`, `+test=workload` |
 | Last result to final hit | at most 10 cycles | 8 | `bench-2`, `+test=latency` |
 | Mutants caught, top draw | 26 of 30 and 14 of 20 | 27 of 30 and 15 of 20 | `mutants-3` |
 | Mutants caught, slice draw | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | `slice-mutants-1` |
 | Cells per slice | 27,000 planned | 61,550 (miss) | `slice-synth-2` |
-| Cells of the top's own | 18,000 required, 36,000 at most in the plan | 46,542 (miss) | `top-synth-2` |
-| SLVT share of cells | at most 28%, 15% in the base database | 0% at both levels | `slice-place-4`, `top-place-4` |
+| Cells of the top's own | 18,000 required, 36,000 at most in the plan | 42,204 (miss) | `top-place-6` |
+| SLVT share of cells | at most 28%, 15% in the base database | 0% at both levels | `slice-place-4`, `top-place-6` |
 | Slice utilization at the start | 54% | 54.2% | `slice-place-4` |
 | L outline, notch of the bounding box | 40% of W, 45% of H | 40.0% and 45.0% of 533.09 x 530.01 um | `top-place-3` |
 | Channels between slices | at most 12 um | 11.664 um | `top-place-3` |
@@ -37,6 +37,7 @@ What is closed:
 
 What is open, with its reason, stands in `signoff/pending`:
 
+- The placed top misses its timing target by 156 ps on the directory's decision loop, whose wires cross the strip (`top-place-6`). Keeping the directory together and taking the credit counters off the loop are the next steps.
 - Both levels are over their planned cell counts. The cause is storage that has to hold its value, since ASAP7 has no enable flip-flop. Clock-gating the remaining FIFOs, the link table and the descriptor buffers is the way left.
 - Clock trees, routing, GDS and the full sign-off have not been run.
 
