@@ -96,18 +96,23 @@ floorplan-check-top:
 
 include flow/slice.mk
 include flow/top.mk
+include tb/fourstate/fourstate.mk
+include flow/scripts/targets/targets.mk
 
 # Checks of the continuous integration
-# The bench and mutant checks of both levels run beside the layout steps.
-.PHONY: ci-checks ci-checks-top ci-checks-slice ci-layout ci-slice ci-top
+# The bench, coverage and mutant checks of both levels run beside the layout steps.
+.PHONY: ci-checks ci-checks-top ci-checks-slice ci-layout ci-slice ci-top ci-fourstate
 
-ci-checks: ci-checks-top ci-checks-slice ci-layout
+ci-checks: ci-checks-top ci-checks-slice ci-layout ci-fourstate
+
+ci-fourstate:
+	$(MAKE) fourstate
 
 ci-checks-top:
-	signoff run signoff/itq_top.toml --only lock,design,bench,mutants -j 3 --out $(CHECKS)/itq_top-ci
+	signoff run signoff/itq_top.toml --only lock,design,bench,coverage,mutants -j 3 --out $(CHECKS)/itq_top-ci
 
 ci-checks-slice:
-	signoff run signoff/itq_slice.toml --only lock,design,bench,mutants -j 3 --out $(CHECKS)/itq_slice-ci
+	signoff run signoff/itq_slice.toml --only lock,design,bench,coverage,mutants -j 3 --out $(CHECKS)/itq_slice-ci
 
 ci-layout: ci-slice ci-top
 

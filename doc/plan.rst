@@ -274,12 +274,19 @@ Clock gating and scan
 =====================
 
 Clock gates are the kit's ``ICGx1_ASAP7_75t_R`` behind ``itq_clock_gate``,
-with ``scan_en`` on its SE pin. Each FMA pipeline and each bank of the
-hit-state SRAMs has its own gate. The other storage still holds its value
-through a multiplexer in front of every flip-flop, because ASAP7 has no
-enable flip-flop. Gating the FIFOs, the link table, the descriptor buffers
-and the directory entries is the main way left to bring both levels toward
-their planned cell counts.
+with ``scan_en`` on its SE pin. Each FMA pipeline, each bank of the
+hit-state SRAMs, each directory entry's line and each one-word input hold
+register of the top's merges and descriptor arbiter has its own gate. The
+other storage holds its value through a multiplexer in front of every
+flip-flop, because ASAP7 has no enable flip-flop.
+
+Once the tree is built, a gate is clocked ahead of its flip-flops by the
+delay of the tree below it (about 150 ps in the slice), and its enable needs
+about 90 ps of setup. A slice port's ready input therefore drives the
+enable multiplexers of its output word, never a gate. At the top, where the
+ready inputs arrive earlier, the output words of the two merges and the
+response buffer of the descriptor arbiter are gated, and their enables are
+checked again after the top's clock tree.
 
 Scan is full. Each slice has four chains on ``clk``
 (``scan_in[3:0]``, ``scan_out[3:0]``, ``scan_en``). The top has four chains
@@ -313,7 +320,9 @@ channel width c:
 * The north band holds five slices and four channels with margins of c at
   both ends, so W = 5 S_w + 6 c.
 * The west leg, 0.6 W wide, must hold three slices and two channels, and
-  0.45 H must hold a slice.
+  0.45 H must hold a slice. The leg's slices stand right under the strip,
+  so any spare height of the leg lies along the south edge, under the ring
+  and scan pins.
 
 With the first estimate of a 90 x 140 um slice, a 70 um strip and c = 10 um,
 H >= 215 / 0.55 = 391 um and W = 450 + 60 = 510 um. The west leg is then

@@ -10,7 +10,8 @@ SLICE_ORFS = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ITQ_ROOT)/flow/itq_slice/config.mk \
   WORK_HOME=$(SLICE_WORK) FLOW_VARIANT=base
 
-.PHONY: slice-synth slice-floorplan slice-place slice-report slice-abstract
+.PHONY: slice-synth slice-floorplan slice-place slice-report slice-abstract \
+  slice-cts slice-grt slice-droute slice-finish slice-route
 
 slice-synth:
 	$(SLICE_ORFS) synth
@@ -42,3 +43,24 @@ slice-abstract:
 	  RUN_LOG_NAME_STEM=3_9_views_BC CORNERS=BC SLICE_VIEWS=$(SLICE_VIEWS)
 	$(SLICE_ORFS) run RUN_SCRIPT=$(ITQ_ROOT)/flow/itq_slice/views.tcl \
 	  RUN_LOG_NAME_STEM=3_9_views_TC CORNERS=TC SLICE_VIEWS=$(SLICE_VIEWS)
+
+# Build the clock tree on the placed slice
+# Each stage restarts from the database the stage before saved, whatever the file dates.
+slice-cts:
+	$(SLICE_ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
+	$(SLICE_ORFS) do-cts
+
+# Route globally and repair
+slice-grt:
+	$(SLICE_ORFS) do-5_1_grt
+
+# Route in detail and fill
+slice-droute:
+	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Write the final database, its reports and the GDS
+slice-finish:
+	$(SLICE_ORFS) do-finish
+	$(SLICE_ORFS) do-gds
+
+slice-route: slice-cts slice-grt slice-droute slice-finish

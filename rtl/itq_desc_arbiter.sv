@@ -194,21 +194,46 @@ module itq_desc_arbiter (
   // Set ready from the next occupancy to keep one beat waiting while the other drains onto the bus.
   assign response_fire = desc_rsp_valid & desc_rsp_ready;
 
-  itq_fifo #(
-    .WIDTH (256),
-    .DEPTH (2)
-  ) beats (
-    .clk        (clk),
-    .reset      (reset),
-    .push       (response_fire),
-    .push_data  (desc_rsp_data),
-    .pop        (beat_pop),
-    .head_valid (beat_valid),
-    .head_data  (beat_data),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .full       ()
-    /* verilator lint_on PINCONNECTEMPTY */
-  );
+  logic        beat_write_slot;
+  logic        beat_read_slot;
+  wire [255:0] beat_word [2];
+
+  // Write each slot through its own clock gate, so that desc_rsp_valid drives two enables and not 512 multiplexers
+  for (genvar i = 0; i < 2; i++) begin : g_beat
+    logic         beat_clk;
+    logic [255:0] word;
+
+    itq_clock_gate gate (
+      .clk          (clk),
+      .enable       (response_fire & (beat_write_slot == 1'(i))),
+      .test_enable  (scan_en),
+      .reset_active (reset),
+      .gated_clk    (beat_clk)
+    );
+
+    always_ff @(posedge beat_clk) begin
+      word <= desc_rsp_data;
+    end
+
+    assign beat_word[i] = word;
+  end
+
+  assign beat_valid = (beat_count != 2'd0);
+  assign beat_data = beat_read_slot ? beat_word[1] : beat_word[0];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      beat_write_slot <= 1'b0;
+      beat_read_slot <= 1'b0;
+    end else begin
+      if (response_fire) begin
+        beat_write_slot <= ~beat_write_slot;
+      end
+      if (beat_pop) begin
+        beat_read_slot <= ~beat_read_slot;
+      end
+    end
+  end
 
   assign beat_count_next = beat_count + {1'b0, response_fire} - {1'b0, beat_pop};
 
@@ -243,15 +268,24 @@ module itq_desc_arbiter (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (send) begin
-      if (~send_high) begin
-        bus_desc_data <= beat_data[127:0];
-      end else if (~second_beat) begin
-        bus_desc_data <= beat_data[255:128];
-      end else begin
-        bus_desc_data <= {74'b0, beat_data[181:128]};
-      end
+  // Load the bus word through a clock gate
+  logic bus_clk;
+
+  itq_clock_gate bus_gate (
+    .clk          (clk),
+    .enable       (send),
+    .test_enable  (scan_en),
+    .reset_active (reset),
+    .gated_clk    (bus_clk)
+  );
+
+  always_ff @(posedge bus_clk) begin
+    if (~send_high) begin
+      bus_desc_data <= beat_data[127:0];
+    end else if (~second_beat) begin
+      bus_desc_data <= beat_data[255:128];
+    end else begin
+      bus_desc_data <= {74'b0, beat_data[181:128]};
     end
   end
 

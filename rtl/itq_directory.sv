@@ -31,23 +31,6 @@ module itq_directory (
   localparam int BINS = 8;
   localparam int ENTRIES = SLICES * BINS;
 
-  // First request at or after start, wrapping, as a one-hot
-  function automatic logic [63:0] first_entry_from(input logic [63:0] request, input logic [5:0] start);
-    logic [127:0] doubled;
-    logic [127:0] earlier;
-    logic [127:0] first;
-    for (int position = 0; position < 64; position++) begin
-      doubled[position] = request[position] & (position >= int'(start));
-    end
-    doubled[127:64] = request;
-    earlier = doubled << 1;
-    for (int step = 1; step < 128; step = step * 2) begin
-      earlier = earlier | (earlier << step);
-    end
-    first = doubled & ~earlier;
-    return first[63:0] | first[127:64];
-  endfunction
-
   function automatic logic [7:0] first_small_from(input logic [7:0] request, input logic [2:0] start);
     logic [15:0] doubled;
     logic [15:0] first;
@@ -57,17 +40,6 @@ module itq_directory (
     doubled[15:8] = request;
     first = doubled & (~doubled + 16'd1);
     return first[7:0] | first[15:8];
-  endfunction
-
-  function automatic logic [5:0] entry_index(input logic [63:0] onehot);
-    logic [5:0] index;
-    index = '0;
-    for (int position = 0; position < 64; position++) begin
-      if (onehot[position]) begin
-        index = index | 6'(position);
-      end
-    end
-    return index;
   endfunction
 
   function automatic logic [2:0] small_index(input logic [7:0] onehot);
@@ -126,8 +98,9 @@ module itq_directory (
 
   // Credits per slice
   logic [SLICES-1:0] queue_available;
-  logic [SLICES-1:0] rayop_available;
   logic [SLICES-1:0] batch_available;
+  logic [SLICES-1:0] rayop_available_kept;
+  logic [SLICES-1:0] rayop_available_taken;
   logic [SLICES-1:0] queue_take;
   logic [SLICES-1:0] rayop_take;
   logic [SLICES-1:0] batch_take;
@@ -138,7 +111,11 @@ module itq_directory (
       .reset     (reset),
       .take      (queue_take[slice]),
       .give      (queue_credit[slice]),
-      .available (queue_available[slice])
+      .available (queue_available[slice]),
+      /* verilator lint_off PINCONNECTEMPTY */
+      .available_kept  (),
+      .available_taken ()
+      /* verilator lint_on PINCONNECTEMPTY */
     );
 
     itq_directory_credit #(.LIMIT(8)) rayop (
@@ -146,7 +123,11 @@ module itq_directory (
       .reset     (reset),
       .take      (rayop_take[slice]),
       .give      (rayop_credit[slice]),
-      .available (rayop_available[slice])
+      /* verilator lint_off PINCONNECTEMPTY */
+      .available       (),
+      /* verilator lint_on PINCONNECTEMPTY */
+      .available_kept  (rayop_available_kept[slice]),
+      .available_taken (rayop_available_taken[slice])
     );
 
     itq_directory_credit #(.LIMIT(8)) batch (
@@ -154,13 +135,17 @@ module itq_directory (
       .reset     (reset),
       .take      (batch_take[slice]),
       .give      (batch_credit[slice]),
-      .available (batch_available[slice])
+      .available (batch_available[slice]),
+      /* verilator lint_off PINCONNECTEMPTY */
+      .available_kept  (),
+      .available_taken ()
+      /* verilator lint_on PINCONNECTEMPTY */
     );
   end
 
   // Look up the held key from the registered hit vector
+  // The slice reduction of the hit vector is registered with it, so the decision starts from eight bits.
   logic [ENTRIES-1:0] hit;
-  logic [ENTRIES-1:0] hit_with_credit;
   logic [SLICES-1:0]  hit_slice_onehot;
   logic [BINS-1:0]    hit_bin_onehot;
   logic               hit_any;
@@ -168,16 +153,12 @@ module itq_directory (
 
   always_comb begin
     hit_bin_onehot = '0;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      hit_with_credit[entry] = hit[entry] & queue_available[entry / BINS];
-    end
     for (int slice = 0; slice < SLICES; slice++) begin
-      hit_slice_onehot[slice] = |hit[slice * BINS +: BINS];
       hit_bin_onehot = hit_bin_onehot | hit[slice * BINS +: BINS];
     end
-    hit_any = |hit;
-    hit_ready = |hit_with_credit;
   end
+
+  assign hit_ready = |(hit_slice_onehot & queue_available);
 
   // Choose the allocation from registered state only
   logic [2:0]         alloc_pointer;
@@ -211,7 +192,28 @@ module itq_directory (
   logic [ENTRIES-1:0] entry_allocate;
   logic [ENTRIES-1:0] entry_bump;
 
-  assign rayop_ready = rayop_available[held_ray[2:0]];
+  // Register the ray operation credit of the message that will be held next
+  // The late accept only selects among three values prepared from the credit counters.
+  logic [2:0] input_ray_slice;
+  logic       rayop_ready_loaded;
+  logic       rayop_ready_accepted;
+  logic       rayop_ready_kept;
+
+  assign input_ray_slice = input_data[260:258];
+  assign rayop_ready_loaded = rayop_available_kept[input_ray_slice];
+  assign rayop_ready_accepted = (input_ray_slice == held_ray[2:0]) ? rayop_available_taken[held_ray[2:0]] : rayop_ready_loaded;
+  assign rayop_ready_kept = rayop_available_kept[held_ray[2:0]];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rayop_ready <= 1'b0;
+    end else if (~held_valid) begin
+      rayop_ready <= rayop_ready_loaded;
+    end else begin
+      rayop_ready <= accept ? rayop_ready_accepted : rayop_ready_kept;
+    end
+  end
+
   assign accept = held_valid & rayop_ready & (held_end | (hit_any ? hit_ready : alloc_any));
   assign accept_pair = accept & ~held_end;
   assign allocate = accept_pair & ~hit_any;
@@ -228,27 +230,42 @@ module itq_directory (
   end
 
   // Choose one due entry to launch
-  logic [5:0]         launch_pointer;
-  logic [ENTRIES-1:0] launch_candidate;
-  logic [ENTRIES-1:0] launch_onehot;
-  logic [5:0]         launch_entry;
-  logic               launch_any;
-  logic [33:0]        launch_line;
+  // Slices take turns, and so do the bins of each slice. Both choices are made side by side, so the
+  // line multiplexer splits into a bin stage and a slice stage.
+  logic [2:0]                   launch_slice_pointer;
+  logic [SLICES-1:0][2:0]       launch_bin_pointer;
+  logic [SLICES-1:0][BINS-1:0]  launch_candidate;
+  logic [SLICES-1:0]            launch_slice_due;
+  logic [SLICES-1:0]            launch_slice_onehot;
+  logic [SLICES-1:0][BINS-1:0]  launch_bin_choice;
+  logic [SLICES-1:0][2:0]       launch_bin_index;
+  logic [SLICES-1:0][33:0]      launch_slice_line;
+  logic [ENTRIES-1:0]           launch_onehot;
+  logic [2:0]                   launch_bin;
+  logic                         launch_any;
+  logic [33:0]                  launch_line;
 
   always_comb begin
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      launch_candidate[entry] = entry_valid[entry] & entry_due[entry] & batch_available[entry / BINS];
-    end
-    launch_onehot = first_entry_from(launch_candidate, launch_pointer);
-    launch_entry = entry_index(launch_onehot);
-    launch_any = |launch_candidate;
-    launch_line = '0;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      launch_line = launch_line | (launch_onehot[entry] ? entry_line[entry] : '0);
-    end
     for (int slice = 0; slice < SLICES; slice++) begin
-      batch_take[slice] = |launch_onehot[slice * BINS +: BINS];
+      launch_candidate[slice] = entry_valid[slice * BINS +: BINS] & entry_due[slice * BINS +: BINS] & {BINS{batch_available[slice]}};
+      launch_slice_due[slice] = |launch_candidate[slice];
+      launch_bin_choice[slice] = first_small_from(launch_candidate[slice], launch_bin_pointer[slice]);
+      launch_bin_index[slice] = small_index(launch_bin_choice[slice]);
+      launch_slice_line[slice] = '0;
+      for (int bin = 0; bin < BINS; bin++) begin
+        launch_slice_line[slice] = launch_slice_line[slice] | (launch_bin_choice[slice][bin] ? entry_line[slice * BINS + bin] : '0);
+      end
     end
+    launch_slice_onehot = first_small_from(launch_slice_due, launch_slice_pointer);
+    launch_any = |launch_slice_due;
+    launch_bin = '0;
+    launch_line = '0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      launch_onehot[slice * BINS +: BINS] = launch_slice_onehot[slice] ? launch_bin_choice[slice] : '0;
+      launch_bin = launch_bin | (launch_slice_onehot[slice] ? launch_bin_index[slice] : '0);
+      launch_line = launch_line | (launch_slice_onehot[slice] ? launch_slice_line[slice] : '0);
+    end
+    batch_take = launch_slice_onehot;
   end
 
   // Compare the next key a cycle ahead
@@ -272,12 +289,51 @@ module itq_directory (
     end
   end
 
+  // Register the hit vector with its slice reduction
+  // Both the loaded and the kept values are reduced ahead of the late load select.
+  logic               hit_patch;
+  logic [ENTRIES-1:0] hit_loaded;
+  logic [ENTRIES-1:0] hit_kept;
+  logic [SLICES-1:0]  hit_slice_loaded;
+  logic [SLICES-1:0]  hit_slice_kept;
+  logic [SLICES-1:0]  input_hit_slice;
+
+  assign hit_patch = allocate & same_line;
+
+  always_comb begin
+    hit_kept = hit & ~launch_onehot;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      input_hit_slice[slice] = |input_hit[slice * BINS +: BINS];
+      hit_slice_kept[slice] = |hit_kept[slice * BINS +: BINS];
+      hit_slice_loaded[slice] = input_hit_slice[slice] | (hit_patch & alloc_slice_onehot[slice]);
+    end
+    hit_loaded = input_hit | (hit_patch ? alloc_entry_onehot : '0);
+  end
+
+  // Load the held message through a clock gate, so that the late accept drives one enable instead of 270 multiplexers
+  logic held_clk;
+
+  itq_clock_gate held_gate (
+    .clk          (clk),
+    .enable       (decide_load),
+    .test_enable  (scan_en),
+    .reset_active (reset),
+    .gated_clk    (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_data <= input_data;
+  end
+
   always_ff @(posedge clk) begin
     if (decide_load) begin
-      held_data <= input_data;
-      hit <= input_hit | ((allocate & same_line) ? alloc_entry_onehot : '0);
+      hit <= hit_loaded;
+      hit_slice_onehot <= hit_slice_loaded;
+      hit_any <= (|input_hit_slice) | hit_patch;
     end else begin
-      hit <= hit & ~launch_onehot;
+      hit <= hit_kept;
+      hit_slice_onehot <= hit_slice_kept;
+      hit_any <= |hit_slice_kept;
     end
   end
 
@@ -296,14 +352,29 @@ module itq_directory (
     limit <= age_limit;
   end
 
+  // Count each pair into its entry a cycle late
+  // The accept reaches only the due multiplexers and these flags, and the pair counters follow a cycle later.
+  // The due flag allows for the pair still in flight.
+  logic [ENTRIES-1:0]      bump_late;
+  logic [ENTRIES-1:0][7:0] need_now;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bump_late <= '0;
+    end else begin
+      bump_late <= entry_bump;
+    end
+  end
+
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
+      need_now[entry] = (bump_late[entry] & (entry_need[entry] != 8'd0)) ? entry_need[entry] - 8'd1 : entry_need[entry];
       if (~entry_valid[entry]) begin
         due_next[entry] = threshold_one;
       end else if (entry_bump[entry]) begin
-        due_next[entry] = (entry_need[entry][7:1] == 7'd0) | (entry_age_left[entry] == 8'd0);
+        due_next[entry] = (need_now[entry][7:1] == 7'd0) | (entry_age_left[entry] == 8'd0);
       end else begin
-        due_next[entry] = (entry_need[entry] == 8'd0) | (entry_age_left[entry] == 8'd0);
+        due_next[entry] = (need_now[entry] == 8'd0) | (entry_age_left[entry] == 8'd0);
       end
     end
   end
@@ -328,7 +399,8 @@ module itq_directory (
       entry_valid <= '0;
       entry_due <= '0;
       alloc_pointer <= '0;
-      launch_pointer <= '0;
+      launch_slice_pointer <= '0;
+      launch_bin_pointer <= '0;
     end else begin
       entry_valid <= (entry_valid & ~launch_onehot) | entry_allocate;
       entry_due <= due_next;
@@ -336,7 +408,12 @@ module itq_directory (
         alloc_pointer <= small_index(alloc_slice_onehot) + 3'd1;
       end
       if (launch_any) begin
-        launch_pointer <= launch_entry + 6'd1;
+        launch_slice_pointer <= small_index(launch_slice_onehot) + 3'd1;
+      end
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (launch_slice_onehot[slice]) begin
+          launch_bin_pointer[slice] <= launch_bin_index[slice] + 3'd1;
+        end
       end
     end
   end
@@ -370,7 +447,7 @@ module itq_directory (
         entry_need[entry] <= threshold_less_one;
         entry_age_left[entry] <= limit;
       end else begin
-        if (entry_bump[entry] & (entry_need[entry] != 8'd0)) begin
+        if (bump_late[entry] & (entry_need[entry] != 8'd0)) begin
           entry_need[entry] <= entry_need[entry] - 8'd1;
         end
         if (tick & (entry_age_left[entry] != 8'd0)) begin
@@ -400,7 +477,7 @@ module itq_directory (
   always_ff @(posedge clk) begin
     bus_pair_bin <= small_index(target_bin_onehot);
     bus_pair_data <= {held_ray, held_data[223:0]};
-    bus_close_bin <= launch_entry[2:0];
+    bus_close_bin <= launch_bin;
     bus_close_line <= launch_line;
     bus_rayop_end <= held_end;
     bus_rayop_entry <= held_ray[10:3];

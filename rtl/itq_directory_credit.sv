@@ -7,29 +7,32 @@ module itq_directory_credit #(
   input  logic reset,
   input  logic take,
   input  logic give,
-  output logic available
+  output logic available,
+  output logic available_kept,
+  output logic available_taken
 );
 
   localparam int WIDTH = $clog2(LIMIT + 1);
 
+  // Count the take a cycle late
+  // The take arrives at the end of the directory's decision loop, so it only selects the next
+  // availability. The count catches up a cycle later, and the level allows for that take in flight.
+  logic             take_late;
   logic [WIDTH-1:0] count;
-  logic [WIDTH-1:0] count_kept;
-  logic [WIDTH-1:0] count_taken;
-  logic             available_kept;
-  logic             available_taken;
+  logic [WIDTH:0]   level;
 
-  // Prepare both outcomes so that the late take only selects
-  assign count_kept = give ? count + 1'b1 : count;
-  assign count_taken = give ? count : count - 1'b1;
-  assign available_kept = (count != '0) | give;
-  assign available_taken = (count > WIDTH'(1)) | give;
+  assign level = (WIDTH + 1)'(count) + (WIDTH + 1)'(give) - (WIDTH + 1)'(take_late);
+  assign available_kept = (level != '0);
+  assign available_taken = (level > (WIDTH + 1)'(1));
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      take_late <= 1'b0;
       count <= WIDTH'(LIMIT);
       available <= 1'b1;
     end else begin
-      count <= take ? count_taken : count_kept;
+      take_late <= take;
+      count <= level[WIDTH-1:0];
       available <= take ? available_taken : available_kept;
     end
   end

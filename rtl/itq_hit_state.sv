@@ -307,19 +307,13 @@ module itq_hit_state (
     end
   end
 
-  // Load the output word through a clock gate, so that fhit_ready drives one gate enable instead of 127 multiplexers
-  logic output_clk;
-
-  itq_clock_gate output_gate (
-    .clk          (clk),
-    .enable       (final_pop),
-    .test_enable  (scan_en),
-    .reset_active (reset),
-    .gated_clk    (output_clk)
-  );
-
-  always_ff @(posedge output_clk) begin
-    fhit_data <= final_head;
+  // Load the output word through its enable multiplexers
+  // A clock gate here would take its clock about 150 ps ahead of the flops, once the tree is built, and fhit_ready
+  // arrives too late for that.
+  always_ff @(posedge clk) begin
+    if (final_pop) begin
+      fhit_data <= final_head;
+    end
   end
 
   // Credit and error pulses

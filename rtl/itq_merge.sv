@@ -104,7 +104,7 @@ module itq_merge #(
     end
   end
 
-  // Let out_ready gate only the enables, because the grant is settled from flops before it arrives
+  // Let out_ready reach only the enables, because the grant is settled from flops before it arrives
   assign load = ~out_valid | out_ready;
   assign take = load & (hold_valid != '0);
   assign hold_take = grant & {N{load}};
@@ -123,11 +123,20 @@ module itq_merge #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      out_data <= grant_data;
-      out_index <= grant_index;
-    end
+  // Load the output word through a clock gate, so that out_ready drives one enable and not a multiplexer on every bit
+  logic out_clk;
+
+  itq_clock_gate out_gate (
+    .clk          (clk),
+    .enable       (load),
+    .test_enable  (scan_en),
+    .reset_active (reset),
+    .gated_clk    (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data <= grant_data;
+    out_index <= grant_index;
   end
 
 endmodule

@@ -57,3 +57,17 @@ export ITQ_SCAN_CHAINS = clk {0 1 2 3}
 
 export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 1
+
+# Clock tree
+# The flow's own repair after the tree is skipped, because the port budgets follow the built tree. The hook
+# sources the constraints again and repairs then.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(ITQ_ROOT)/flow/scripts/pre_cts.tcl
+export POST_CTS_TCL = $(ITQ_ROOT)/flow/scripts/post_cts.tcl
+export ITQ_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# Routing
+export SKIP_REPORT_METRICS = 1

@@ -51,3 +51,25 @@ foreach layer [[ord::get_db_tech] getLayers] {
     odb::dbObstruction_create $block $layer {*}$notch_box
   }
 }
+
+# Keep the global placer out of the channels beside the slices
+#
+# Without this, the directory spread down the channels and the decision loop
+# paid for several long wires (top-place-7). The blockages are soft, so repair
+# buffers on the nets that run through the channels can still be legalized there.
+set channel_boxes {}
+foreach row_y [list $north_y $leg_y] columns [list 5 3] {
+  lappend channel_boxes [list 0 $row_y $edge_x [expr {$row_y + $slice_height}]]
+  for {set column 0} {$column < $columns} {incr column} {
+    set low_x [expr {$edge_x + $column * $pitch_x + $slice_width}]
+    set high_x [expr {$column == $columns - 1 ? $low_x + $edge_x : $low_x + $channel_x}]
+    lappend channel_boxes [list $low_x $row_y $high_x [expr {$row_y + $slice_height}]]
+  }
+}
+foreach box $channel_boxes {
+  lassign $box low_x low_y high_x high_y
+  set blockage [odb::dbBlockage_create $block [expr {round($low_x * $dbu)}] [expr {round($low_y * $dbu)}] \
+    [expr {round($high_x * $dbu)}] [expr {round($high_y * $dbu)}]]
+  $blockage setSoft
+}
+puts "itq_top: [llength $channel_boxes] soft placement blockages over the channels"
