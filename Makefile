@@ -47,7 +47,7 @@ TOP_RESULTS = build/itq_top/results/asap7/itq_top/base
 SIGNOFF_THREADS ?= 4
 
 .PHONY: bench bench-top bench-slice mutants mutants-top mutants-slice early early-slice early-top \
-  floorplan-check floorplan-check-slice floorplan-check-top scan-shift-slice
+  floorplan-check floorplan-check-slice floorplan-check-top scan-shift-slice scan-shift-top
 
 bench: bench-top bench-slice
 
@@ -84,11 +84,18 @@ floorplan-check-slice:
 	LEVEL=itq_slice ODB=$(SLICE_RESULTS)/3_4_place_resized.odb CONFIG=flow/itq_slice/config.mk \
 	  openroad -exit -no_splash flow/scripts/check_floorplan.tcl
 
-# Shift a random pattern through every scan chain of the placed slice
+# Shift a random pattern through every scan chain, on the placed database unless SCAN_STAGE names another
+SCAN_STAGE ?= 3_4_place_resized
+
 scan-shift-slice:
-	ODB=$(SLICE_RESULTS)/3_4_place_resized.odb NETLIST=build/itq_slice/placed.v \
+	ODB=$(SLICE_RESULTS)/$(SCAN_STAGE).odb NETLIST=build/itq_slice/scan_$(SCAN_STAGE).v \
 	  openroad -exit -no_splash flow/scripts/write_netlist.tcl
-	python3 flow/scripts/scan_shift.py build/itq_slice/placed.v --module itq_slice --chains 4
+	python3 flow/scripts/scan_shift.py build/itq_slice/scan_$(SCAN_STAGE).v --module itq_slice --chains 4
+
+scan-shift-top:
+	ODB=$(TOP_RESULTS)/$(SCAN_STAGE).odb NETLIST=build/itq_top/scan_$(SCAN_STAGE).v \
+	  openroad -exit -no_splash flow/scripts/write_netlist.tcl
+	python3 flow/scripts/scan_shift.py build/itq_top/scan_$(SCAN_STAGE).v --module itq_top --chains 5
 
 floorplan-check-top:
 	LEVEL=itq_top ODB=$(TOP_RESULTS)/3_4_place_resized.odb CONFIG=flow/itq_top/config.mk \
@@ -124,3 +131,44 @@ ci-slice:
 
 ci-top:
 	$(MAKE) early-top
+
+# Sign-off
+# Every level is rebuilt to GDS, the slice's views are written from its final database, and signoff
+# judges both levels in both modes. The project's own checks follow.
+.PHONY: signoff signoff-build signoff-run signoff-own
+
+signoff: signoff-build signoff-run signoff-own
+
+signoff-build:
+	$(MAKE) slice-place
+	$(MAKE) slice-route
+	$(MAKE) slice-abstract
+	$(MAKE) top-place
+	$(MAKE) top-route
+
+# Run every check, and fail at the end if any failed
+signoff-run:
+	@status=0; \
+	for level in itq_slice itq_top; do \
+	  echo "signoff: $$level"; signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) || status=1; \
+	done; exit $$status
+
+signoff-own:
+	@status=0; \
+	for target in targets fourstate "scan-shift-slice SCAN_STAGE=6_final" "scan-shift-top SCAN_STAGE=6_final" flat-timing; do \
+	  echo "own check: $$target"; $(MAKE) --no-print-directory $$target || { echo "own check failed: $$target"; status=1; }; \
+	done; exit $$status
+
+# Time the whole top flat in sta, both netlists with each slice's parasitics by instance
+FLAT_DIR = build/flat
+.PHONY: flat-timing
+
+flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@status=0; \
+	for corner in slow fast; do for mode in func shift; do \
+	  echo "flat timing: $$corner corner, $$mode mode"; \
+	  CORNER=$$corner MODE=$$mode SLICE_RESULTS=$(SLICE_RESULTS) TOP_RESULTS=$(TOP_RESULTS) \
+	    sta -no_splash -exit flow/scripts/flat_timing.tcl > $(FLAT_DIR)/$$corner-$$mode.log 2>&1 || status=1; \
+	  grep -E "^(FLAT|Error)" $(FLAT_DIR)/$$corner-$$mode.log || { echo "flat timing: no result, see $(FLAT_DIR)/$$corner-$$mode.log"; status=1; }; \
+	done; done; exit $$status

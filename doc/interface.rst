@@ -603,7 +603,8 @@ These rules hold wherever two requests meet on one resource.
    * - Bin close
      - A bin closes when its fill count reaches ``FILL_THRESHOLD`` or its
        age reaches ``AGE_LIMIT``, and its slice has a batch credit. One bin
-       closes per cycle, round robin over the entries. The entry is freed
+       closes per cycle. The slices take turns, and within a slice its due
+       bins take turns. The entry is freed
        at once and its next pair allocates a new bin.
    * - Pair and close token for one bin in one cycle
      - The pair is appended first and belongs to the closed batch. The

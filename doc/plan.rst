@@ -102,21 +102,30 @@ two counters loaded at allocation that count down to zero: the pairs still
 needed to reach ``FILL_THRESHOLD`` and the ticks of 16 cycles still needed
 to reach ``AGE_LIMIT``. An entry is due when either reaches zero, so each
 due flag is a compare with zero and the configuration only reaches the
-counters' load multiplexers. A
-message passes the two-slot input stage and then waits in a decision
-register. While it is still in the input stage, its key is compared with
-all valid entries, and the hit vector is registered with it. The vector is
-patched for the launch and the allocation of that same cycle, so the
-decision sees every allocation of the cycle before. On a miss the directory
+counters' load multiplexers.
+
+A message is first registered at the pins, with no logic in front, because
+the pair pins lie beyond the north slices and the wire to the strip takes
+most of a cycle. It then passes a three-slot input stage, whose registered
+``pair_ready`` keeps room for the message in the pin register, and waits
+in a decision register. While it is still in the input stage, its key is
+compared with all valid entries, and the hit vector is registered with it,
+together with its reduction to slices and the INC/END credit of its slice.
+The vector is patched for the launch and the allocation of that same
+cycle, so the decision sees every allocation of the cycle before. On a miss the directory
 allocates the first free entry at or after a round-robin slice pointer,
 among slices with a queue credit, and moves the pointer to the slice after
 the one used. This loop cannot be pipelined further, because the next
-cycle's lookup must see the allocation.
+cycle's lookup must see the allocation. The accept decision therefore
+drives as little as possible: the credit counts and the entries' pair
+counts are updated a cycle late, from registered copies of the takes, and
+their available and due flags allow for the take still in flight.
 
 Launch runs every cycle, also while the input is stalled. An entry launches
 when its fill count reaches ``FILL_THRESHOLD`` or its age reaches
-``AGE_LIMIT`` and its slice has a batch credit, one entry per cycle, round
-robin. The directory keeps four credit counts per slice: queue entries
+``AGE_LIMIT`` and its slice has a batch credit, one entry per cycle. The
+slices take turns, and so do the bins within each slice, so that the line
+multiplexer splits into a bin stage and a slice stage. The directory keeps four credit counts per slice: queue entries
 (128), INC/END slots (8), batch FIFO slots (8) and result slots (8). The
 slices return a one-cycle pulse for every freed slot.
 
@@ -133,7 +142,9 @@ merge toward the west edge and final hits toward the east edge through
 round-robin merge stages. Descriptor requests from the slices are
 arbitrated round robin into the north port, and a 16-deep FIFO of slice
 numbers routes the in-order responses back over a 128-bit internal bus in
-four beats.
+four beats. The response port is registered at the pins like the pair
+port, and ``desc_rsp_ready`` follows a count of free beat slots whose
+credits return a cycle after each beat leaves.
 
 Bin queue
 ---------

@@ -10,19 +10,38 @@ SLICE_ORFS = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ITQ_ROOT)/flow/itq_slice/config.mk \
   WORK_HOME=$(SLICE_WORK) FLOW_VARIANT=base
 
+# Paths below are relative to the repository, where the stages run
+SLICE_RESULTS_DIR = build/itq_slice/results/asap7/itq_slice/base
+SLICE_STAMPS = build/itq_slice/stamps
+
+# Run a stage when the content of its inputs has changed, whatever their dates
+# The stamp of the stage before is among the inputs, so a change reaches every later stage.
+SLICE_STAGE = cd $(ITQ_ROOT) && python3 flow/scripts/stage.py
+
+# Later stages read the synthesized netlist's content, so a change to top-only modules stops at synthesis.
+SLICE_RTL = $(filter-out rtl/itq_top%.sv,$(patsubst $(ITQ_ROOT)/%,%,$(sort $(wildcard $(ITQ_ROOT)/rtl/*.sv))))
+SLICE_NETLIST = $(SLICE_RESULTS_DIR)/1_2_yosys.v $(SLICE_RESULTS_DIR)/1_2_yosys.sdc
+SLICE_SETTINGS = flow/itq_slice/config.mk constraints/itq_slice_func.sdc
+
 .PHONY: slice-synth slice-floorplan slice-place slice-report slice-abstract \
-  slice-cts slice-grt slice-droute slice-finish slice-route
+  slice-cts slice-grt slice-droute slice-finish slice-route slice-views
 
 slice-synth:
-	$(SLICE_ORFS) synth
+	$(SLICE_STAGE) $(SLICE_STAMPS)/synth --result $(SLICE_RESULTS_DIR)/1_synth.odb \
+	  --run "$(SLICE_ORFS) do-yosys-canonicalize do-yosys do-1_synth" \
+	  $(SLICE_RTL) $(SLICE_SETTINGS)
 
 slice-floorplan: slice-synth
-	$(SLICE_ORFS) floorplan
+	$(SLICE_STAGE) $(SLICE_STAMPS)/floorplan --result $(SLICE_RESULTS_DIR)/2_floorplan.odb \
+	  --run "$(SLICE_ORFS) do-floorplan" \
+	  $(SLICE_NETLIST) $(SLICE_SETTINGS) flow/itq_slice/outline.tcl flow/itq_slice/pins.tcl \
+	  flow/itq_slice/pin_order.tcl flow/itq_slice/macros.tcl flow/itq_slice/pdn.tcl
 
 # Stop after global placement and the repair of long wires, before detailed placement and the clock tree
 slice-place: slice-floorplan
-	$(SLICE_ORFS) 3_4_place_resized
-	$(MAKE) -f $(SLICE_MAKEFILE) slice-report
+	$(SLICE_STAGE) $(SLICE_STAMPS)/place --result $(SLICE_RESULTS_DIR)/3_4_place_resized.odb \
+	  --run "$(SLICE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized && $(MAKE) -f $(SLICE_MAKEFILE) slice-report" \
+	  $(SLICE_STAMPS)/floorplan $(SLICE_SETTINGS) flow/scripts/scan_insert.tcl flow/itq_slice/report_place.tcl
 
 # Report the placed slice at the slow corner only
 # A constraint that matches no object only warns in STA, so the floorplan log is searched for it first.
@@ -34,8 +53,42 @@ slice-report:
 	  SLICE_PICTURE=$(ITQ_ROOT)/runs/itq_slice_place.png
 	convert $(ITQ_ROOT)/runs/itq_slice_place.png -resize 420x -colors 16 PNG8:$(ITQ_ROOT)/runs/itq_slice_place.png
 
-# Write the top's views of the placed slice, one corner a session
+# Build the clock tree on the placed slice
+slice-cts: slice-place
+	$(SLICE_STAGE) $(SLICE_STAMPS)/cts --result $(SLICE_RESULTS_DIR)/4_cts.odb \
+	  --run "$(SLICE_ORFS) do-3_5_place_dp do-3_place do-3_place.sdc && $(SLICE_ORFS) do-cts" \
+	  $(SLICE_STAMPS)/place $(SLICE_SETTINGS) flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
+
+# Route globally and repair
+slice-grt: slice-cts
+	$(SLICE_STAGE) $(SLICE_STAMPS)/grt --result $(SLICE_RESULTS_DIR)/5_1_grt.odb \
+	  --run "$(SLICE_ORFS) do-5_1_grt" \
+	  $(SLICE_STAMPS)/cts $(SLICE_SETTINGS)
+
+# Route in detail and fill
+slice-droute: slice-grt
+	$(SLICE_STAGE) $(SLICE_STAMPS)/droute --result $(SLICE_RESULTS_DIR)/5_route.odb \
+	  --run "$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" \
+	  $(SLICE_STAMPS)/grt $(SLICE_SETTINGS)
+
+# Write the final database, its reports and the GDS
+slice-finish: slice-droute
+	$(SLICE_STAGE) $(SLICE_STAMPS)/finish --result $(SLICE_RESULTS_DIR)/6_final.odb --result $(SLICE_RESULTS_DIR)/6_final.gds \
+	  --run "$(SLICE_ORFS) do-finish && $(SLICE_ORFS) do-gds" \
+	  $(SLICE_STAMPS)/droute $(SLICE_SETTINGS)
+
+slice-route: slice-finish
+
+# Write the top's views of the slice, one corner a session, from the final database unless SLICE_VIEW_STAGE names another
+SLICE_VIEW_STAGE ?= 6_final
+export SLICE_VIEW_STAGE
+
 slice-abstract:
+	$(SLICE_STAGE) $(SLICE_STAMPS)/views --tag $(SLICE_VIEW_STAGE) --result $(SLICE_VIEWS)/itq_slice.lef \
+	  --run "$(MAKE) -f $(SLICE_MAKEFILE) slice-views" \
+	  $(SLICE_STAMPS)/$(if $(filter 6_final,$(SLICE_VIEW_STAGE)),finish,place) $(SLICE_SETTINGS) flow/itq_slice/views.tcl
+
+slice-views:
 	mkdir -p $(SLICE_VIEWS)
 	$(SLICE_ORFS) run RUN_SCRIPT=$(ITQ_ROOT)/flow/itq_slice/views.tcl \
 	  RUN_LOG_NAME_STEM=3_9_views_WC CORNERS=WC SLICE_VIEWS=$(SLICE_VIEWS)
@@ -44,23 +97,3 @@ slice-abstract:
 	$(SLICE_ORFS) run RUN_SCRIPT=$(ITQ_ROOT)/flow/itq_slice/views.tcl \
 	  RUN_LOG_NAME_STEM=3_9_views_TC CORNERS=TC SLICE_VIEWS=$(SLICE_VIEWS)
 
-# Build the clock tree on the placed slice
-# Each stage restarts from the database the stage before saved, whatever the file dates.
-slice-cts:
-	$(SLICE_ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
-	$(SLICE_ORFS) do-cts
-
-# Route globally and repair
-slice-grt:
-	$(SLICE_ORFS) do-5_1_grt
-
-# Route in detail and fill
-slice-droute:
-	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-
-# Write the final database, its reports and the GDS
-slice-finish:
-	$(SLICE_ORFS) do-finish
-	$(SLICE_ORFS) do-gds
-
-slice-route: slice-cts slice-grt slice-droute slice-finish

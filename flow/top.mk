@@ -14,7 +14,8 @@ TOP_ORFS = $(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory \
   WORK_HOME=$(TOP_WORK) \
   DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-.PHONY: top-provisional top-pins top-synth top-floorplan top-place top-report top-picture top-clean
+.PHONY: top-provisional top-pins top-synth top-floorplan top-place top-report top-picture top-clean \
+  top-cts top-grt top-droute top-finish top-route
 
 # Write the stand-in slice views and SDC
 top-provisional: $(TOP_PROVISIONAL)/itq_slice.lef
@@ -27,18 +28,34 @@ $(TOP_PROVISIONAL)/itq_slice.lef: $(TOP_ROOT)/flow/itq_top/provisional_slice.tcl
 top-pins:
 	python3 $(TOP_ROOT)/flow/scripts/write_top_pins.py $(TOP_ROOT)/flow/itq_top/top_pins.tcl
 
+# Run a stage when the content of its inputs has changed, whatever their dates
+# Paths are relative to the repository, where the stages run.
+TOP_STAGE = cd $(TOP_ROOT) && python3 flow/scripts/stage.py
+TOP_STAMPS = build/itq_top/stamps
+TOP_RESULTS_DIR = build/itq_top/results/asap7/itq_top/base
+TOP_RTL = $(filter-out rtl/itq_slice.sv,$(patsubst $(TOP_ROOT)/%,%,$(sort $(wildcard $(TOP_ROOT)/rtl/*.sv))))
+TOP_SETTINGS = flow/itq_top/config.mk constraints/itq_top_func.sdc
+TOP_NETLIST = $(TOP_RESULTS_DIR)/1_2_yosys.v $(TOP_RESULTS_DIR)/1_2_yosys.sdc
+TOP_SLICE_VIEWS = $(if $(wildcard $(TOP_ROOT)/build/itq_slice/views/itq_slice.lef), \
+  build/itq_slice/views/itq_slice.lef build/itq_slice/views/itq_slice_WC.lib build/itq_slice/views/itq_slice_BC.lib, \
+  build/itq_top/provisional/itq_slice.lef build/itq_top/provisional/itq_slice_slow.lib build/itq_top/provisional/itq_slice_fast.lib)
+
 top-synth: top-provisional
-	@echo "top: synthesis"
-	$(TOP_ORFS) synth
+	$(TOP_STAGE) $(TOP_STAMPS)/synth --result $(TOP_RESULTS_DIR)/1_synth.odb \
+	  --run "$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth" \
+	  $(TOP_RTL) build/itq_top/provisional/itq_slice_stub.sv $(TOP_SLICE_VIEWS) $(TOP_SETTINGS)
 
 top-floorplan: top-synth
-	@echo "top: floorplan"
-	$(TOP_ORFS) floorplan
+	$(TOP_STAGE) $(TOP_STAMPS)/floorplan --result $(TOP_RESULTS_DIR)/2_floorplan.odb \
+	  --run "$(TOP_ORFS) do-floorplan" \
+	  $(TOP_NETLIST) $(TOP_SLICE_VIEWS) $(TOP_SETTINGS) flow/itq_top/floorplan.tcl flow/itq_top/geometry.tcl \
+	  flow/itq_top/place_slices.tcl flow/itq_top/pdn.tcl flow/itq_top/pins.tcl flow/itq_top/top_pins.tcl
 
 # Stop after global placement and the repair of long wires
 top-place: top-floorplan
-	@echo "top: global placement"
-	$(TOP_ORFS) 3_4_place_resized
+	$(TOP_STAGE) $(TOP_STAMPS)/place --result $(TOP_RESULTS_DIR)/3_4_place_resized.odb \
+	  --run "$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized" \
+	  $(TOP_STAMPS)/floorplan $(TOP_SETTINGS) flow/scripts/scan_insert.tcl flow/itq_top/post_place.tcl
 
 # Draw the placed top
 top-picture:
@@ -56,3 +73,29 @@ top-report:
 	@echo "top: placed timing report"
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/itq_top/report_place.tcl \
 	  RUN_LOG_NAME_STEM=3_9_report_place CORNERS=slow
+
+# Build the clock tree on the placed top
+top-cts: top-place
+	$(TOP_STAGE) $(TOP_STAMPS)/cts --result $(TOP_RESULTS_DIR)/4_cts.odb \
+	  --run "$(TOP_ORFS) do-3_5_place_dp do-3_place do-3_place.sdc && $(TOP_ORFS) do-cts" \
+	  $(TOP_STAMPS)/place $(TOP_SETTINGS) flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
+
+# Route globally and repair
+top-grt: top-cts
+	$(TOP_STAGE) $(TOP_STAMPS)/grt --result $(TOP_RESULTS_DIR)/5_1_grt.odb \
+	  --run "$(TOP_ORFS) do-5_1_grt" \
+	  $(TOP_STAMPS)/cts $(TOP_SETTINGS)
+
+# Route in detail and fill
+top-droute: top-grt
+	$(TOP_STAGE) $(TOP_STAMPS)/droute --result $(TOP_RESULTS_DIR)/5_route.odb \
+	  --run "$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" \
+	  $(TOP_STAMPS)/grt $(TOP_SETTINGS)
+
+# Write the final database, its reports and the GDS
+top-finish: top-droute
+	$(TOP_STAGE) $(TOP_STAMPS)/finish --result $(TOP_RESULTS_DIR)/6_final.odb --result $(TOP_RESULTS_DIR)/6_final.gds \
+	  --run "$(TOP_ORFS) do-finish && $(TOP_ORFS) do-gds" \
+	  $(TOP_STAMPS)/droute $(TOP_SETTINGS) flow/itq_top/final_report.tcl
+
+top-route: top-finish

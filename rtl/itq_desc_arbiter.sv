@@ -174,14 +174,31 @@ module itq_desc_arbiter (
   end
 
   // Queue the slice of every request sent
+  // Push a cycle late, to keep desc_req_ready off the FIFO's write enables
+  // A beat that arrives before its owner is queued waits for it, so the late push costs nothing.
+  logic       owner_push;
+  logic [2:0] owner_push_slice;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      owner_push <= 1'b0;
+    end else begin
+      owner_push <= request_fire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    owner_push_slice <= request_slice;
+  end
+
   itq_fifo #(
     .WIDTH (3),
     .DEPTH (OUTSTANDING)
   ) owners (
     .clk        (clk),
     .reset      (reset),
-    .push       (request_fire),
-    .push_data  (request_slice),
+    .push       (owner_push),
+    .push_data  (owner_push_slice),
     .pop        (owner_pop),
     .head_valid (owner_valid),
     .head_data  (owner_slice),
@@ -190,29 +207,65 @@ module itq_desc_arbiter (
     /* verilator lint_on PINCONNECTEMPTY */
   );
 
-  // Buffer two response beats
-  // Set ready from the next occupancy to keep one beat waiting while the other drains onto the bus.
+  // Register the response port with no logic in front
+  // The descriptor pins lie on the far side of the north slices, so the wire to the strip gets a cycle of its own.
   assign response_fire = desc_rsp_valid & desc_rsp_ready;
 
+  logic         port_valid;
+  logic [255:0] port_data;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= response_fire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_data <= desc_rsp_data;
+  end
+
+  // Set desc_rsp_ready from a credit count of the two beat slots
+  // A slot's credit comes back a cycle after its beat leaves, so the ready flop reads only flops beside the pins.
+  logic [1:0] response_credits;
+  logic [1:0] response_credits_next;
+  logic       credit_return;
+
+  assign response_credits_next = response_credits - {1'b0, response_fire} + {1'b0, credit_return};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      response_credits <= 2'd2;
+      credit_return <= 1'b0;
+      desc_rsp_ready <= 1'b0;
+    end else begin
+      response_credits <= response_credits_next;
+      credit_return <= beat_pop;
+      desc_rsp_ready <= (response_credits_next != 2'd0);
+    end
+  end
+
+  // Buffer two response beats
   logic        beat_write_slot;
   logic        beat_read_slot;
   wire [255:0] beat_word [2];
 
-  // Write each slot through its own clock gate, so that desc_rsp_valid drives two enables and not 512 multiplexers
+  // Write each slot through its own clock gate, which saves a multiplexer on every bit
   for (genvar i = 0; i < 2; i++) begin : g_beat
     logic         beat_clk;
     logic [255:0] word;
 
     itq_clock_gate gate (
       .clk          (clk),
-      .enable       (response_fire & (beat_write_slot == 1'(i))),
+      .enable       (port_valid & (beat_write_slot == 1'(i))),
       .test_enable  (scan_en),
       .reset_active (reset),
       .gated_clk    (beat_clk)
     );
 
     always_ff @(posedge beat_clk) begin
-      word <= desc_rsp_data;
+      word <= port_data;
     end
 
     assign beat_word[i] = word;
@@ -226,7 +279,7 @@ module itq_desc_arbiter (
       beat_write_slot <= 1'b0;
       beat_read_slot <= 1'b0;
     end else begin
-      if (response_fire) begin
+      if (port_valid) begin
         beat_write_slot <= ~beat_write_slot;
       end
       if (beat_pop) begin
@@ -235,15 +288,13 @@ module itq_desc_arbiter (
     end
   end
 
-  assign beat_count_next = beat_count + {1'b0, response_fire} - {1'b0, beat_pop};
+  assign beat_count_next = beat_count + {1'b0, port_valid} - {1'b0, beat_pop};
 
   always_ff @(posedge clk) begin
     if (reset) begin
       beat_count <= '0;
-      desc_rsp_ready <= 1'b0;
     end else begin
       beat_count <= beat_count_next;
-      desc_rsp_ready <= (beat_count_next < 2'd2);
     end
   end
 

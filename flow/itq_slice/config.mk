@@ -70,4 +70,5 @@ export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
 # Routing
+export PRE_GLOBAL_ROUTE_TCL = $(ITQ_ROOT)/flow/scripts/pre_global_route.tcl
 export SKIP_REPORT_METRICS = 1

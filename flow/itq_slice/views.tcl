@@ -2,14 +2,33 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_4_place_resized.odb
+set stage [expr {[info exists ::env(SLICE_VIEW_STAGE)] ? $::env(SLICE_VIEW_STAGE) : "6_final"}]
+read_db $::env(RESULTS_DIR)/$stage.odb
+puts "views: slice database $stage"
 
 # Read the constraints without port drivers
 # write_timing_model would add the clock driver's delay to every arc of the view.
 set ::port_drivers 0
-read_sdc $::env(SDC_FILE)
+if {[string match "3_*" $stage]} {
+  read_sdc $::env(SDC_FILE)
+} else {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# Take the final extraction where there is one, and estimate from placement before routing
+set spef $::env(RESULTS_DIR)/$stage.spef
+if {[file exists $spef]} {
+  read_spef $spef
+  puts "views: parasitics from $spef"
+} elseif {[string match "3_*" $stage] || [string match "4_*" $stage]} {
+  estimate_parasitics -placement
+  puts "views: parasitics estimated from placement"
+} else {
+  error "views: $stage has no extracted parasitics at $spef"
+}
 
 # Write the timing view of this session's only corner
 set corner $::env(CORNERS)

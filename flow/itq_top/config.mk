@@ -81,3 +81,16 @@ export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report.tcl
 
 # Run
 export NUM_CORES = 4
+
+# Clock tree
+# The slices stay on the tree, which is balanced against the insertion delay in their timing views. The flow's
+# own repair after the tree is skipped, because the port budgets follow the built tree.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(TOP_ROOT)/flow/scripts/pre_cts.tcl
+export POST_CTS_TCL = $(TOP_ROOT)/flow/scripts/post_cts.tcl
+export ITQ_SDC = $(SDC_FILE)
+export SETUP_SLACK_MARGIN = 0
+
+# Routing
+export SKIP_REPORT_METRICS = 1

@@ -80,6 +80,11 @@ read_sdc $::env(ITQ_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Let hold repair use the delay cells
+# The platform's pattern for weak cells also bars them, and plain buffers took about 1,600 hold cells
+# beside the slice's input pins, where global routing then overflowed (slice-grt-1).
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
 # Repair setup and hold, then legalize
 repair_timing_helper
 detailed_placement

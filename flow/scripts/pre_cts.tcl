@@ -10,8 +10,9 @@ set_wire_rc -clock -layer M5
 set ::itq_macro_clock_pins {}
 set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
 
+# Hardened blocks stay on, because the tree builder balances them against the insertion delay in their views.
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getType] ne "BLOCK"} {
+  if {![string match "fakeregfile*" [[$inst getMaster] getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
