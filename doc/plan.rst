@@ -459,7 +459,11 @@ because their drops add. A slice's own drop is near 0.2%, and the top's
 with one feed point per bump is near 2.7%. The split is therefore 0.5%
 inside the slice and 2.5% in the top. The top is fed from the chip's bump
 array, taken as 16 um pads on a 50 um grid, about 65 pads over the L. Each
-pad feeds several points along the M9 straps under it. Every SRAM counts
+pad feeds points 4 um apart along the M9 strap of its own net under it.
+VDD and VSS pads alternate in a checkerboard, and the M9 pairs repeat every
+25.04 um, half the pad pitch, so that each pad has a strap of each net
+under it. The feed points are written into the top's sign-off
+configuration from the floorplan database. Every SRAM counts
 3 mW, so the 64 SRAMs draw 192 mW, or 1.2 W/mm2 over the L (estimate). M8
 and M9 are sized from the measured power, not from the stock grid.
 

@@ -18,8 +18,11 @@ SLICE_STAMPS = build/itq_slice/stamps
 # The stamp of the stage before is among the inputs, so a change reaches every later stage.
 SLICE_STAGE = cd $(ITQ_ROOT) && python3 flow/scripts/stage.py
 
-# Later stages read the synthesized netlist's content, so a change to top-only modules stops at synthesis.
-SLICE_RTL = $(filter-out rtl/itq_top%.sv,$(patsubst $(ITQ_ROOT)/%,%,$(sort $(wildcard $(ITQ_ROOT)/rtl/*.sv))))
+# Synthesis reads only the modules that the slice instantiates, and later stages the netlist's content.
+SLICE_RTL := $(shell cd $(ITQ_ROOT) && python3 flow/scripts/module_files.py itq_slice)
+ifeq ($(SLICE_RTL),)
+  $(error slice: no RTL file list for itq_slice)
+endif
 SLICE_NETLIST = $(SLICE_RESULTS_DIR)/1_2_yosys.v $(SLICE_RESULTS_DIR)/1_2_yosys.sdc
 SLICE_SETTINGS = flow/itq_slice/config.mk constraints/itq_slice_func.sdc
 

@@ -14,7 +14,7 @@ TOP_ORFS = $(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory \
   WORK_HOME=$(TOP_WORK) \
   DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-.PHONY: top-provisional top-pins top-synth top-floorplan top-place top-report top-picture top-clean \
+.PHONY: top-provisional top-pins top-synth top-floorplan top-place top-report top-picture top-clean top-sources \
   top-cts top-grt top-droute top-finish top-route
 
 # Write the stand-in slice views and SDC
@@ -99,3 +99,8 @@ top-finish: top-droute
 	  $(TOP_STAMPS)/droute $(TOP_SETTINGS) flow/itq_top/final_report.tcl
 
 top-route: top-finish
+
+# Write the bump feed points into the top's sign-off configuration
+top-sources:
+	cd $(TOP_ROOT) && ODB=$(TOP_RESULTS_DIR)/2_floorplan.odb OUT=signoff/itq_top_sources.toml \
+	  openroad -exit -no_splash flow/scripts/write_bump_sources.tcl

@@ -69,10 +69,10 @@ module itq_directory (
     .config_valid (config_valid),
     .held_valid   (input_valid),
     .held_data    (input_data),
+    .held_line    (input_line),
     .accept       (input_take)
   );
 
-  assign input_line = input_data[257:224];
 
   // Decision register
   logic         held_valid;

@@ -10,6 +10,7 @@ module itq_directory_input (
   input  logic         config_valid,
   output logic         held_valid,
   output logic [269:0] held_data,
+  output logic [33:0]  held_line,
   input  logic         accept
 );
 
@@ -54,6 +55,25 @@ module itq_directory_input (
       occupied_next[read_pointer] = 1'b0;
     end
     occupied_count = 2'(occupied_next[0]) + 2'(occupied_next[1]) + 2'(occupied_next[2]);
+  end
+
+  // Select the key of the head through a one-hot copy of the read pointer
+  // The key feeds the directory's 64 compares, so it gets a select of its own with a fanout of 34.
+  logic [SLOTS-1:0] line_select;
+
+  always_comb begin
+    held_line = '0;
+    for (int index = 0; index < SLOTS; index++) begin
+      held_line = held_line | (line_select[index] ? slot[index][257:224] : '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      line_select <= SLOTS'(1);
+    end else if (accept) begin
+      line_select <= {line_select[SLOTS-2:0], line_select[SLOTS-1]};
+    end
   end
 
   // Keep a slot free for the message in the port register and for the one accepted now

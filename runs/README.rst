@@ -124,6 +124,78 @@ Runs
      - not routed
      - not run
      - 61,672 cells of its own before repair
+   * - ``top-place-7``
+     - resizer, credits and due flags counted a cycle late
+     - -448.4 ps
+     - -97,106 ps
+     - not timed
+     - not routed
+     - not run
+     - directory spread over the channels
+   * - ``top-place-8``
+     - resizer, soft blockages over the channels
+     - -359.7 ps
+     - -16,522 ps
+     - not timed
+     - not routed
+     - not run
+     - directory loop at -11.7 ps, port paths short
+   * - ``top-place-9``
+     - resizer, pair and response ports registered at the pins
+     - -430.6 ps
+     - -15,815 ps
+     - not timed
+     - not routed
+     - not run
+     - 142 violating endpoints
+   * - ``slice-place-5``
+     - resizer, final-hit word on enable multiplexers
+     - -62.5 ps
+     - -6,082 ps
+     - not timed
+     - not routed
+     - not run
+     - 54% utilization
+   * - ``slice-cts-1``
+     - clock tree and repair, on ``slice-place-4``
+     - -106.5 ps
+     - -106.5 ps
+     - +15.0 ps, 5,623 hold buffers
+     - not routed
+     - not run
+     - +3.7% area in hold buffers
+   * - ``slice-cts-2``
+     - clock tree and repair, on ``slice-place-5``
+     - +0.8 ps
+     - 0
+     - +15.0 ps, 5,462 hold buffers
+     - not routed
+     - not run
+     - +3.6% area in hold buffers
+   * - ``slice-grt-1``
+     - global route, failed
+     -
+     -
+     -
+     - 639
+     - not run
+     - overflow in one corner beside the pins
+   * - ``slice-cts-3``
+     - clock tree and repair, delay cells for hold
+     - +0.8 ps
+     - 0
+     - +15.0 ps, 3,706 hold cells
+     - not routed
+     - not run
+     - +3.4% area in hold cells
+   * - ``slice-grt-2``
+     - global route and repair
+     - +1.1 ps
+     - 0
+     - +15.0 ps, 135 more hold cells
+     - 0
+     - not run
+     - 26% of routing resources used
 
 Timing figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 30 ps
 of setup uncertainty and ideal clocks, before scan insertion. The SRAM
@@ -420,6 +492,79 @@ was not run in this session. The top counts 42,204 cells after synthesis,
 56.2% LVT and 43.8% RVT, and global placement took 674 s with four threads
 and ended with a weighted routing congestion of 1.31.
 
+``top-place-7`` registered the slice reduction of the hit vector, counted
+the credits a cycle late and gated the held message, the merges' output
+words and the arbiter's response buffer. It came out worse, at -448.4 ps
+and -97,106 ps. The directory's cells had spread down the channels between
+the slices: its 10th and 90th percentiles in y were 157 and 431 um, while
+the strip runs from 238.7 to 308.6 um. The worst path began at a credit
+flag with two wire repeaters and ran through the INC/END credit
+multiplexer and the accept into the due flags, 884 ps after the accept.
+
+``top-place-8`` added soft placement blockages over every channel (the
+floorplan already says that the channels carry no top logic), registered
+the INC/END credit of the next held message, and counted each pair into
+its entry a cycle late. The directory then stayed in the strip (y from
+247 to 281 um), and its loop closed to -11.7 ps. The misses moved to the
+north ports, whose pins lie beyond the north slices:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - ``top-place-7``
+     - ``top-place-8``
+   * - directory entry and credit flags
+     - -448.4 ps
+     - -11.7 ps
+   * - response bus word (126)
+     - not short
+     - -359.7 ps
+   * - pair input stage and held message
+     - not short
+     - -231.2 ps
+   * - ``desc_rsp_ready``
+     - -122.9 ps
+     - -170.5 ps
+   * - violating endpoints
+     - 715
+     - 151
+
+The pair path reached its input slot after six wire repeaters (410 ps) and
+then the slot's write multiplexer, and the response beats were placed at
+the pins, so the word select ran up to them and back. Both ports now land
+in a plain register with no logic in front, the pair input stage has three
+slots so that one pair per cycle still passes, and ``desc_rsp_ready``
+follows a credit count that reads only flops beside the pins.
+
+``top-place-9`` took those changes. The pair input stage and the held
+message met, and the violating endpoints fell to 142, but three groups
+stayed short:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Slack
+     - Cause
+   * - response bus word (122)
+     - -430.6 ps
+     - the 512 slot registers were split between the north band and the
+       strip (y from 238.7 to 527.6 um), so the word select fanned out over
+       both, with four wire repeaters after the multiplexer
+   * - ``pair_ready``
+     - -92.7 ps
+     - its register stayed in the strip, 220 um from its pin
+   * - hit vector reductions
+     - -65.8 ps
+     - the three-slot read multiplexer of the key, driven by the read
+       pointer with a fanout of 270, ahead of the 64 compares
+
+For the next run, the key of the head gets its own one-hot select with a
+fanout of 34, and a placement step after global placement moves every
+register of a north output under its pin and every response slot that
+landed above the strip to the strip's top edge.
+
 ``make floorplan-check-top`` passes its 27 checks on ``top-place-6``: eight
 fixed slices, every channel 11.66 um, the L with six corners, all 1,244
 signal pins on their edges, routing to M7 with supply to M9, and five scan
@@ -427,6 +572,42 @@ chains (2,813, 2,813, 2,813 and 2,812 flip-flops on ``clk`` and 198 on
 ``ring_clk``), every scan flip-flop on one. Its first run counted the L's
 corners wrongly, because the die polygon's point list is a vector that
 repeats its first corner; the check now reads its size.
+
+Slice clock tree and routing
+----------------------------
+
+The slice's tree is built with BUFx12 and clock wires estimated on M5. The
+register files' clock pins are taken off the tree before it is built and
+hung on the nearest leaf of the ungated register tree after, and a hook
+then sources the constraints again and repairs setup and hold. Clock
+figures in this section are propagated, at SS for setup and at FF for
+hold.
+
+``slice-cts-1`` ran on ``slice-place-4`` and ended at -106.5 ps, on the
+enable of the clock gate in front of the final-hit output word::
+
+   689.4 1104.8 ^ input external delay
+    11.1 1115.9 ^ fhit_ready (in)
+    54.4 1412.3 ^ hit_state/output_gate.gate/ENA (ICGx1_ASAP7_75t_R)
+   260.2 1409.2   clock network delay (propagated)
+   -93.2 1286.0   library setup time
+                  -126.3   slack (VIOLATED)
+
+The gate is clocked at 260 ps, 155 ps ahead of the flip-flops' mean of
+415 ps, and needs 93 ps of setup. The word went back to enable
+multiplexers (``slice-place-5``, -62.5 ps with ideal clocks), and
+``slice-cts-2`` then met setup at +0.8 ps.
+
+``slice-grt-1`` failed with 639 overflows (GRT-0116), all within 30 um of
+the slice's northwest corner beside the pair pins, while the slice as a
+whole used 31% of its routing. That corner held 72% of its area in cells,
+1,626 of them hold buffers on the input ports: a pin register that is
+clocked 59 ps after the mean arrival, to which the input budget refers,
+needs about 70 ps of delay at FF, and five BUFx2 gave it. With the kit's
+delay cells allowed for hold repair, ``slice-cts-3`` needed 3,706 hold
+cells in place of 5,462, and global routing with the layers derated by
+15% in place of 25% ended without overflow (``slice-grt-2``), at +1.1 ps
+after its repair.
 
 Floorplan check
 ---------------

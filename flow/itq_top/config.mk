@@ -80,7 +80,7 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_place.tcl
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report.tcl
 
 # Run
-export NUM_CORES = 4
+export NUM_CORES = 8
 
 # Clock tree
 # The slices stay on the tree, which is balanced against the insertion delay in their timing views. The flow's

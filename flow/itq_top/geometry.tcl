@@ -64,5 +64,7 @@ set m7_pitch 10.8
 set m7_offset 2.0
 set m8_width 1.6
 set m8_pitch 21.6
+# The M9 pairs repeat at half the 50 um bump pitch, so each 16 um bump has a strap of its own net under it
 set m9_width 1.6
-set m9_pitch 21.6
+set m9_pitch 25.04
+set m9_offset 22.32

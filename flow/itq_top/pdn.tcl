@@ -17,7 +17,7 @@ add_pdn_stripe -grid {top} -layer {M7} -width $m7_width -spacing $m7_spacing \
 add_pdn_stripe -grid {top} -layer {M8} -width $m8_width -spacing $m8_width \
   -pitch $m8_pitch -offset [expr {$m8_pitch / 2}]
 add_pdn_stripe -grid {top} -layer {M9} -width $m9_width -spacing $m9_width \
-  -pitch $m9_pitch -offset [expr {$m9_pitch / 2}]
+  -pitch $m9_pitch -offset $m9_offset
 
 # Join the layers
 #
