@@ -27,7 +27,7 @@ SLICE_NETLIST = $(SLICE_RESULTS_DIR)/1_2_yosys.v $(SLICE_RESULTS_DIR)/1_2_yosys.
 SLICE_SETTINGS = flow/itq_slice/config.mk constraints/itq_slice_func.sdc
 
 .PHONY: slice-synth slice-floorplan slice-place slice-report slice-abstract \
-  slice-cts slice-grt slice-droute slice-finish slice-route slice-views
+  slice-cts slice-grt slice-droute slice-finish slice-route slice-views slice-report-final
 
 slice-synth:
 	$(SLICE_STAGE) $(SLICE_STAMPS)/synth --result $(SLICE_RESULTS_DIR)/1_synth.odb \
@@ -100,3 +100,8 @@ slice-views:
 	$(SLICE_ORFS) run RUN_SCRIPT=$(ITQ_ROOT)/flow/itq_slice/views.tcl \
 	  RUN_LOG_NAME_STEM=3_9_views_TC CORNERS=TC SLICE_VIEWS=$(SLICE_VIEWS)
 
+
+# Report the routed slice at each corner, one a session
+slice-report-final:
+	$(SLICE_ORFS) run RUN_SCRIPT=$(ITQ_ROOT)/flow/itq_slice/report_final.tcl RUN_LOG_NAME_STEM=6_9_report_WC CORNERS=WC
+	$(SLICE_ORFS) run RUN_SCRIPT=$(ITQ_ROOT)/flow/itq_slice/report_final.tcl RUN_LOG_NAME_STEM=6_9_report_BC CORNERS=BC

@@ -29,7 +29,8 @@ top-pins:
 	python3 $(TOP_ROOT)/flow/scripts/write_top_pins.py $(TOP_ROOT)/flow/itq_top/top_pins.tcl
 
 # Run a stage when the content of its inputs has changed, whatever their dates
-# Paths are relative to the repository, where the stages run.
+# Paths are relative to the repository, where the stages run. The slice is a black box in synthesis, so its
+# views count from the floorplan on.
 TOP_STAGE = cd $(TOP_ROOT) && python3 flow/scripts/stage.py
 TOP_STAMPS = build/itq_top/stamps
 TOP_RESULTS_DIR = build/itq_top/results/asap7/itq_top/base
@@ -43,7 +44,7 @@ TOP_SLICE_VIEWS = $(if $(wildcard $(TOP_ROOT)/build/itq_slice/views/itq_slice.le
 top-synth: top-provisional
 	$(TOP_STAGE) $(TOP_STAMPS)/synth --result $(TOP_RESULTS_DIR)/1_synth.odb \
 	  --run "$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth" \
-	  $(TOP_RTL) build/itq_top/provisional/itq_slice_stub.sv $(TOP_SLICE_VIEWS) $(TOP_SETTINGS)
+	  $(TOP_RTL) build/itq_top/provisional/itq_slice_stub.sv $(TOP_SETTINGS)
 
 top-floorplan: top-synth
 	$(TOP_STAGE) $(TOP_STAMPS)/floorplan --result $(TOP_RESULTS_DIR)/2_floorplan.odb \

@@ -148,6 +148,46 @@ Runs
      - not routed
      - not run
      - 142 violating endpoints
+   * - ``top-place-10``
+     - resizer, one-hot key select, response slots moved into the strip
+     - -637.1 ps
+     - -45,835 ps
+     - not timed
+     - not routed
+     - not run
+     - 174 violating endpoints
+   * - ``top-place-11``
+     - as ``top-place-10``, north output registers moved to their pins
+     - -637.1 ps
+     - -50,354 ps
+     - not timed
+     - not routed
+     - not run
+     - inclusive regions ignored by the placer
+   * - ``top-place-12``
+     - fences for the directory and the arbiter in global placement
+     - -452.9 ps
+     - -13,060 ps
+     - not timed
+     - not routed
+     - not run
+     - 110 violating endpoints, routed slice views
+   * - ``top-synth-3``
+     - synthesis, ports registered at the pins
+     -
+     -
+     -
+     -
+     -
+     - 40,835 cells of its own
+   * - ``top-place-13``
+     - as ``top-place-12``, north output registers left where placed
+     - -452.9 ps
+     - -8,537 ps
+     - not timed
+     - not routed
+     - not run
+     - 79 violating endpoints, 55.2% LVT and 44.8% RVT
    * - ``slice-place-5``
      - resizer, final-hit word on enable multiplexers
      - -62.5 ps
@@ -196,6 +236,22 @@ Runs
      - 0
      - not run
      - 26% of routing resources used
+   * - ``slice-route-1``
+     - detailed route, fill, GDS
+     - -9.0 ps
+     - -45.0 ps
+     - +8.7 ps at FF
+     - 0
+     - 0 router markers
+     - 61,550 cells before the tree, 95.04 x 217.35 um
+   * - ``slice-signoff-1``
+     - ``signoff run`` on ``slice-route-1``
+     - -9.0 ps
+     - -45 ps
+     - met
+     - 0
+     - deck clean
+     - fails slack, electrical, clocks, ir and gatesim
 
 Timing figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 30 ps
 of setup uncertainty and ideal clocks, before scan insertion. The SRAM
@@ -565,6 +621,42 @@ fanout of 34, and a placement step after global placement moves every
 register of a north output under its pin and every response slot that
 landed above the strip to the strip's top edge.
 
+``top-place-10`` moved every response slot that the placer had left in the
+north band to the strip's top edge at the same x. That spread the slots
+over 200 um of the strip and made the response word worse (-637.1 ps),
+with eight wire repeaters on the select. Its directory came out at
+-280.8 ps, through 300 ps of wire repeaters between the credit flags and
+the due flags, although its logic had not changed since ``top-place-8``.
+``top-place-11`` gave the directory and the arbiter inclusive regions,
+which the global placer ignores (its placement of those cells was the same
+as before), and moved the registers of the north outputs with their
+inverters and buffers under their pins. That made those registers' inputs
+long: ``desc_rsp_ready`` -396.4 ps, ``desc_req_valid`` -292.9 ps and the
+request address -235.2 ps, so the move was taken out again.
+
+``top-place-12`` made the two regions fences for global placement only,
+and removed them after it. It is the first run on the views of the routed
+slice. It reached -452.9 ps over 110 endpoints: the response word still
+at -452.9 ps, the directory's due flags at -204.7 ps and ``pair_ready``'s
+input at -232.1 ps. About 10% of the directory's cells, among them logic
+of its entries, still ended at the south edge under the west leg, near
+the register block that drives the fill and age settings, so the fence
+did not hold every member. The top's placed timing stays open, and the
+causes left are placement of the directory and of the response datapath,
+not logic depth: the directory loop met at -11.7 ps once its cells stayed
+together (``top-place-8``).
+
+``top-place-13`` left the north output registers where the placer put them
+and reached -452.9 ps and -8,537 ps over 79 endpoints, the best TNS of the
+session: the response word -452.9 ps (50 endpoints), the directory's due
+flags -204.7 ps (16), its queue credits -82.9 ps and its hit reductions
+-73.6 ps, and ``desc_rsp_ready`` -53.9 ps. The placement picture also shows
+repair buffers scattered over the notch after the resizer, which the notch
+hook, run only after global placement, does not move. The next step is to
+keep the fences through the resizer and detailed placement, with the new
+buffers added to them, and to move cells out of the notch after the
+resizer too.
+
 ``make floorplan-check-top`` passes its 27 checks on ``top-place-6``: eight
 fixed slices, every channel 11.66 um, the L with six corners, all 1,244
 signal pins on their edges, routing to M7 with supply to M9, and five scan
@@ -608,6 +700,59 @@ delay cells allowed for hold repair, ``slice-cts-3`` needed 3,706 hold
 cells in place of 5,462, and global routing with the layers derated by
 15% in place of 25% ended without overflow (``slice-grt-2``), at +1.1 ps
 after its repair.
+
+``slice-route-1`` routed ``slice-grt-2`` in detail in 65 minutes with
+eight threads (22 GB at its peak). The router's markers went from 12,143
+after the first pass to 0 after the eighth, and the antenna check found
+nothing. With the extracted parasitics, one corner a session, the slice
+reaches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+   * - SS
+     - -9.0 ps
+     - -45.0 ps
+     - +30.8 ps
+   * - FF
+     - +193.4 ps
+     - 0
+     - +8.7 ps
+
+The worst setup path ends at a write-data pin of a hit-state SRAM, so its
+figure rests on the typical-only SRAM model and is an estimate. A few
+pins of the result FIFO are up to 0.44 ps over the 320 ps slew limit at
+SS. The views for the top (one Liberty file a corner and the LEF) are
+written from this database, with 299 to 315 ps of clock insertion at SS.
+
+Slice sign-off
+--------------
+
+``slice-signoff-1`` is ``signoff run signoff/itq_slice.toml`` on
+``slice-route-1``, the slice's first whole run. These checks pass: lock,
+design, bench, coverage (100% of lines and branches), placement, size,
+structure, grid, crossings, macros, lvs (metal traced to the cells' pins,
+since ASAP7 has no LVS deck), equiv, rtl, parasitics, corners, routing,
+exceptions, constrained, sdc, power and drc. These fail, each with its row
+in ``signoff/pending``::
+
+   FAIL  slack      setup/func/SS: -0.008972 ns, hit_memory_1 rdata_out[29] to hit_memory_2 wdata_in[1]; 15 of 21410 endpoints miss
+   FAIL  electrical slew/func/SS: 69 pins over; worst hit_state/result_fifo/_6621_/B 0.384 ns (at most 0.32)
+   FAIL  clocks     slew/func/TT: 92.451 ps (at most 60), bin_queue/stream_data[6]$_DFFE_PP_/CLK; 16 of 10399 pins over
+   FAIL  ir         drop/VDD: 0.77229 % (at most 0.5); drop/VSS: 0.97371 % (at most 0.5)
+   FAIL  gatesim    0 of 22 items: "cycle 2 a valid or ready is high during core reset" from every start
+
+The gate-level runs start every register from random values or all ones,
+and the RTL bench from zeros, which is why only they see the reset
+failure. Its cause has not been analysed. The checks that ran after
+``gatesim`` were still running when this record was written, and their
+verdicts are not recorded here. ``make scan-shift-slice SCAN_STAGE=6_final``
+passes on the routed netlist: four chains of 2,600, 2,600, 2,600 and 2,599
+flip-flops, 10,399 in all.
 
 Floorplan check
 ---------------

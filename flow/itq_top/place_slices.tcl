@@ -73,3 +73,47 @@ foreach box $channel_boxes {
   $blockage setSoft
 }
 puts "itq_top: [llength $channel_boxes] soft placement blockages over the channels"
+
+# Keep the directory and the descriptor arbiter's datapath together in the strip
+#
+# Left free, the placer spread the directory over 200 um of the strip, and
+# its decision loop lost 300 ps in wire repeaters, and it split the
+# response slots between the north band and the strip (top-place-9 and
+# top-place-10). Each gets a fence at about half density for global
+# placement only, since the placer ignores inclusive regions and a fence
+# would push later repair and clock buffers out. The hook after global
+# placement removes the fences. The pin registers of the north ports and the
+# request port stay out, so they can sit under their pins.
+proc itq_region {block dbu name low_x high_x low_y high_y patterns exclusions} {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [expr {round($low_x * $dbu)}] [expr {round($low_y * $dbu)}] \
+    [expr {round($high_x * $dbu)}] [expr {round($high_y * $dbu)}]
+  set count 0
+  foreach inst [$block getInsts] {
+    set inst_name [$inst getName]
+    set wanted 0
+    foreach pattern $patterns {
+      if {[string match $pattern $inst_name]} {
+        set wanted 1
+      }
+    }
+    foreach pattern $exclusions {
+      if {[string match $pattern $inst_name]} {
+        set wanted 0
+      }
+    }
+    if {$wanted} {
+      $region addInst $inst
+      incr count
+    }
+  }
+  puts [format "itq_top: region %s from x %.1f to %.1f um holds %d cells" $name $low_x $high_x $count]
+}
+
+set region_low_y [expr {$strip_low + 2.0}]
+set region_high_y [expr {$strip_high - 2.0}]
+itq_region $block $dbu directory_region 200.0 330.0 $region_low_y $region_high_y {directory/*} {directory/input_stage/port_*}
+itq_region $block $dbu arbiter_region 340.0 380.0 $region_low_y $region_high_y {desc_arbiter/*} \
+  {desc_arbiter/port_* desc_arbiter/response_credits* desc_arbiter/credit_return* desc_arbiter/desc_rsp_ready* \
+   desc_arbiter/desc_req_valid* desc_arbiter/request_line* desc_arbiter/request_slice* desc_arbiter/request_gate*}
