@@ -251,7 +251,7 @@ Runs
      - met
      - 0
      - deck clean
-     - fails slack, electrical, clocks, ir and gatesim
+     - fails slack, electrical, clocks, ir, gatesim and record
 
 Timing figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 30 ps
 of setup uncertainty and ideal clocks, before scan insertion. The SRAM
@@ -745,12 +745,19 @@ in ``signoff/pending``::
    FAIL  clocks     slew/func/TT: 92.451 ps (at most 60), bin_queue/stream_data[6]$_DFFE_PP_/CLK; 16 of 10399 pins over
    FAIL  ir         drop/VDD: 0.77229 % (at most 0.5); drop/VSS: 0.97371 % (at most 0.5)
    FAIL  gatesim    0 of 22 items: "cycle 2 a valid or ready is high during core reset" from every start
+   ERROR record     runs/signoff.csv has no row for itq_slice-base
 
 The gate-level runs start every register from random values or all ones,
 and the RTL bench from zeros, which is why only they see the reset
-failure. Its cause has not been analysed. The checks that ran after
-``gatesim`` were still running when this record was written, and their
-verdicts are not recorded here. ``make scan-shift-slice SCAN_STAGE=6_final``
+failure. Its cause has not been analysed. The mutation check passes both
+bars on the routed slice's RTL draw, with survivors 13 (a clock gate's
+reset term inverted, on the clock of a hit-state SRAM bank), 20 (one tag
+valid bit stuck at 0 in a pipeline gate's enable) and 91 (``merge_end``
+stuck at 1 in the merged record's open flag), which still need better
+tests. The record check errs because ``runs/signoff.csv`` has no row for
+the slice yet. The run's own figures: 60,695 cells after synthesis,
+9,120.9 um2 of cells on a 20,554 um2 die, 74.2 mW, setup -9.0 ps and hold
++12.3 ps. ``make scan-shift-slice SCAN_STAGE=6_final``
 passes on the routed netlist: four chains of 2,600, 2,600, 2,600 and 2,599
 flip-flops, 10,399 in all.
 

@@ -42,7 +42,7 @@ What is closed:
 What is open, with its reason, stands in `signoff/pending`:
 
 - The placed top misses its timing target. Its directory met once its cells stayed together (`top-place-8`, -11.7 ps), and the misses that remain come from where the placer puts the directory and the descriptor response datapath, between the north pins and the strip.
-- The slice's first `signoff` run (`slice-signoff-1`) fails on setup slack (-9.0 ps), slew, clock slew, static IR drop and the gate-level simulations. Each miss has its row in `signoff/pending`.
+- The slice's first `signoff` run (`slice-signoff-1`) fails on setup slack (-9.0 ps), slew, clock slew, static IR drop, the gate-level simulations and its record, which has no row yet. Each miss has its row in `signoff/pending`.
 - Both levels are over their planned cell counts. The cause is storage that has to hold its value, since ASAP7 has no enable flip-flop.
 - The top's clock tree, routing and GDS, `make signoff` end to end, flat timing, the top's IR drop and the RTL freeze have not been reached.
 
