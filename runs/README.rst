@@ -930,6 +930,50 @@ open with all its fields zero, which then behaves exactly like an idle
 one, and the phase bit is already 0. The last, one bit of a pipeline's
 clock-gate enable, was not analysed, and no test reaches it yet.
 
+``mutants-4`` and ``slice-mutants-2`` ran in the clean-checkout CI dry run
+of commit ``93da470`` on the RTL as it now stands. Both pass their bars:
+the top's draw 27 of 30 and 16 of 20, the slice's draw 28 of 30 and 19 of
+20. The coverage check in the same run gave 100% of 1,051 lines and 454
+branches at the top and of 521 lines and 223 branches at the slice. The
+survivors are listed here, and none has a better test yet:
+
+.. list-table:: Survivors of ``mutants-4`` and ``slice-mutants-2``
+   :header-rows: 1
+
+   * - Draw
+     - Mutant
+     - State
+   * - top
+     - 12, ``rayop_fifo.full`` stuck at 0 in one slice
+     - not analysed, needs a test that fills the INC/END FIFO
+   * - top
+     - 15, ``merge_valid`` stuck at 1 in ``final_push``
+     - not analysed
+   * - top
+     - 26, reset value of one distribution relay bit inverted
+     - not analysed, reaches only the first cycle after reset
+   * - top
+     - 90, ``pair_valid`` stuck at 1 at a bin head update
+     - not analysed
+   * - top
+     - 99, a hit-state bank's clock-gate enable stuck at 1
+     - a gate held open changes no data, so no port-level test can see it
+   * - top
+     - 100, ``hold_valid != 0`` stuck at 1 in the ray merge's take
+     - not analysed
+   * - top
+     - 109, bit 2 of an entry's pair count decrement inverted
+     - not analysed, needs a fill threshold above 4 with a close checked by count
+   * - slice
+     - 13, a clock gate's reset term inverted on a hit-state bank
+     - not analysed
+   * - slice
+     - 20, one tag valid bit stuck at 0 in a pipeline gate's enable
+     - as in ``slice-mutants-1``, not analysed
+   * - slice
+     - 91, ``merge_end`` stuck at 1 in the merged record's open flag
+     - as in ``slice-mutants-1``, behaves like an idle record
+
 Protocol models
 ---------------
 

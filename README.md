@@ -18,9 +18,9 @@ Each figure names the run that made it, as recorded in `runs/README.rst`. Timing
 | Top timing, placed with scan | WNS no worse than -57 ps | -452.9 ps, TNS -8,537 ps (miss) | `top-place-13` |
 | Sustained pairs per thousand cycles | at least 850 | 888 | `bench-2`, `+test=workload` |
 | Last result to final hit | at most 10 cycles | 8 | `bench-2`, `+test=latency` |
-| Line and branch coverage | at least 90% | 100% and 100% at both levels | `slice-signoff-1`, CI |
-| Mutants caught, top draw | 26 of 30 and 14 of 20 | 27 of 30 and 15 of 20 | `mutants-3` |
-| Mutants caught, slice draw | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | `slice-mutants-1` |
+| Line and branch coverage | at least 90% | 100% and 100% at both levels | `mutants-4` CI run, `slice-signoff-1` |
+| Mutants caught, top draw | 26 of 30 and 14 of 20 | 27 of 30 and 16 of 20 | `mutants-4` |
+| Mutants caught, slice draw | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | `slice-mutants-2` |
 | Cells per slice | 27,000 planned | 61,550 (miss) | `slice-synth-2` |
 | Cells of the top's own | 18,000 required, 36,000 at most in the plan | 40,835 (miss) | `top-synth-3` |
 | SLVT share of cells | at most 28%, 15% in the base database | 0% at both levels | `slice-route-1`, `top-place-13` |
@@ -44,6 +44,7 @@ What is open, with its reason, stands in `signoff/pending`:
 - The placed top misses its timing target. Its directory met once its cells stayed together (`top-place-8`, -11.7 ps), and the misses that remain come from where the placer puts the directory and the descriptor response datapath, between the north pins and the strip.
 - The slice's first `signoff` run (`slice-signoff-1`) fails on setup slack (-9.0 ps), slew, clock slew, static IR drop, the gate-level simulations and its record, which has no row yet. Each miss has its row in `signoff/pending`.
 - Both levels are over their planned cell counts. The cause is storage that has to hold its value, since ASAP7 has no enable flip-flop.
+- Ten mutants survive the two draws and have no better test yet (`runs/README.rst`, section Bench and mutants).
 - The top's clock tree, routing and GDS, `make signoff` end to end, flat timing, the top's IR drop and the RTL freeze have not been reached.
 
 ## Tools
