@@ -638,10 +638,12 @@ request address -235.2 ps, so the move was taken out again.
 and removed them after it. It is the first run on the views of the routed
 slice. It reached -452.9 ps over 110 endpoints: the response word still
 at -452.9 ps, the directory's due flags at -204.7 ps and ``pair_ready``'s
-input at -232.1 ps. About 10% of the directory's cells, among them logic
-of its entries, still ended at the south edge under the west leg, near
-the register block that drives the fill and age settings, so the fence
-did not hold every member. The top's placed timing stays open, and the
+input at -232.1 ps. The fence did not hold: of the 16,591 cells that were
+still its members when global placement began, only 5,452 ended inside
+its box, and about 10% of the directory's cells ended at the south edge
+under the west leg, near the register block that drives the fill and age
+settings. The global placer of this installation therefore honours
+neither inclusive regions nor, in full, fences. The top's placed timing stays open, and the
 causes left are placement of the directory and of the response datapath,
 not logic depth: the directory loop met at -11.7 ps once its cells stayed
 together (``top-place-8``).
@@ -652,9 +654,10 @@ session: the response word -452.9 ps (50 endpoints), the directory's due
 flags -204.7 ps (16), its queue credits -82.9 ps and its hit reductions
 -73.6 ps, and ``desc_rsp_ready`` -53.9 ps. The placement picture also shows
 repair buffers scattered over the notch after the resizer, which the notch
-hook, run only after global placement, does not move. The next step is to
-keep the fences through the resizer and detailed placement, with the new
-buffers added to them, and to move cells out of the notch after the
+hook, run only after global placement, does not move. Since the fences did
+not hold in global placement, the directory's cells need another way to
+stay together, such as seeding their locations inside the box before
+global placement, and cells over the notch must be moved after the
 resizer too.
 
 ``make floorplan-check-top`` passes its 27 checks on ``top-place-6``: eight
