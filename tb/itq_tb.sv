@@ -603,8 +603,10 @@ module itq_tb;
     logic [6:0] other;
     ring_cycle = ring_cycle + 1;
 
-    // Check the packet sampled at the previous edge
-    check_ring_output();
+    // Check the packet sampled at the previous edge; at the first edge there is none yet
+    if (ring_cycle > 1) begin
+      check_ring_output();
+    end
 
     // Sample this edge
     if (!ring_rst_n) begin
@@ -1617,6 +1619,12 @@ module itq_tb;
     ring_cycle = 0;
 
     // Quiet inputs
+    // Both resets are asserted with an edge, as a reset source asserts them. A reset held low from time 0 has no
+    // edge in simulation, so the synchronizers' asynchronous clears would miss it until the first clock edge, and
+    // the logic behind them would enter reset one edge late.
+    rst_n = 1;
+    ring_rst_n = 1;
+    #0.001;
     rst_n = 0;
     ring_rst_n = 0;
     scan_en = 0;
