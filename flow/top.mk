@@ -56,7 +56,8 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	$(TOP_STAGE) $(TOP_STAMPS)/place --result $(TOP_RESULTS_DIR)/3_4_place_resized.odb \
 	  --run "$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized" \
-	  $(TOP_STAMPS)/floorplan $(TOP_SETTINGS) flow/scripts/scan_insert.tcl flow/itq_top/post_place.tcl
+	  $(TOP_STAMPS)/floorplan $(TOP_SETTINGS) flow/scripts/scan_insert.tcl \
+	  flow/itq_top/fences.tcl flow/itq_top/notch.tcl flow/itq_top/post_place.tcl flow/itq_top/post_resize.tcl
 
 # Draw the placed top
 top-picture:
@@ -79,7 +80,7 @@ top-report:
 top-cts: top-place
 	$(TOP_STAGE) $(TOP_STAMPS)/cts --result $(TOP_RESULTS_DIR)/4_cts.odb \
 	  --run "$(TOP_ORFS) do-3_5_place_dp do-3_place do-3_place.sdc && $(TOP_ORFS) do-cts" \
-	  $(TOP_STAMPS)/place $(TOP_SETTINGS) flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
+	  $(TOP_STAMPS)/place $(TOP_SETTINGS) flow/scripts/pre_cts.tcl flow/itq_top/pre_cts.tcl flow/scripts/post_cts.tcl
 
 # Route globally and repair
 top-grt: top-cts

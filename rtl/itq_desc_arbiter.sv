@@ -32,6 +32,8 @@ module itq_desc_arbiter (
   logic [2:0]   grant_index;
   logic [33:0]  grant_line;
   logic         request_load;
+  logic         request_valid;
+  logic         port_ready;
   logic         issue;
   logic [33:0]  request_line;
   logic [2:0]   request_slice;
@@ -122,20 +124,18 @@ module itq_desc_arbiter (
     end
   end
 
-  // Load the port register straight from desc_req_ready
-  assign request_load = ~desc_req_valid | desc_req_ready;
+  // Load the grant register behind the port's registered ready
+  assign request_load = ~request_valid | port_ready;
   assign issue = request_load & room & (skid_valid != '0);
   assign skid_ready = grant & {8{request_load & room}};
-  assign request_fire = desc_req_valid & desc_req_ready;
-  assign desc_req_addr = {request_line, 6'b0};
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      desc_req_valid <= 1'b0;
+      request_valid <= 1'b0;
       after_last <= '0;
     end else begin
       if (request_load) begin
-        desc_req_valid <= room & (skid_valid != '0);
+        request_valid <= room & (skid_valid != '0);
       end
       if (issue) begin
         after_last <= after_grant;
@@ -143,7 +143,7 @@ module itq_desc_arbiter (
     end
   end
 
-  // Load the port register through a clock gate, so that desc_req_ready drives one enable
+  // Load the grant register through a clock gate
   logic request_clk;
 
   itq_clock_gate request_gate (
@@ -159,8 +159,29 @@ module itq_desc_arbiter (
     request_slice <= grant_index;
   end
 
-  // Count a request from the port register until its last bus beat
-  // The presented request is counted as well, because none may be presented while 16 are outstanding.
+  // Present requests from a skid buffer at the port
+  // Only this buffer's few gates read desc_req_ready, so the request pins can lie far from the grant logic.
+  logic [33:0] port_line;
+  logic [2:0]  port_slice;
+
+  itq_skid_buffer #(
+    .WIDTH (37)
+  ) request_port (
+    .clk       (clk),
+    .reset     (reset),
+    .in_valid  (request_valid),
+    .in_ready  (port_ready),
+    .in_data   ({request_slice, request_line}),
+    .out_valid (desc_req_valid),
+    .out_ready (desc_req_ready),
+    .out_data  ({port_slice, port_line})
+  );
+
+  assign request_fire = desc_req_valid & desc_req_ready;
+  assign desc_req_addr = {port_line, 6'b0};
+
+  // Count a request from its grant until its last bus beat
+  // Requests in the grant register and the port buffer count as well, because none may be presented while 16 are outstanding.
   assign reserved_next = reserved + {4'b0, issue} - {4'b0, owner_pop};
 
   always_ff @(posedge clk) begin
@@ -188,7 +209,7 @@ module itq_desc_arbiter (
   end
 
   always_ff @(posedge clk) begin
-    owner_push_slice <= request_slice;
+    owner_push_slice <= port_slice;
   end
 
   itq_fifo #(

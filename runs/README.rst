@@ -660,6 +660,100 @@ stay together, such as seeding their locations inside the box before
 global placement, and cells over the notch must be moved after the
 resizer too.
 
+``top-place-14`` gave each fence's cells a group inside its region, since
+the global placer reads a fence only through a group. It then set up one
+placement region per fence, but counted the rowless notch into each
+region's fixed area and stopped at its first step::
+
+    [INFO GPL-0019] Utilization:                    -6.363 %
+    [ERROR GPL-0304] RePlAce diverged at initial iteration with steplength being nan.
+
+So the fences no longer go to the global placer. After the flow's global
+placement, a hook draws each fence's cells into a box of its own, in the
+order that the placer gave them in x and in y, centred on the median x of
+those cells. The first trials ran that hook on the global placement of
+``top-place-13``, followed by the resizer (``top-pull-1`` to
+``top-pull-5``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Fences
+     - WNS
+     - TNS
+     - Endpoints
+   * - ``top-pull-1``
+     - directory, and the whole arbiter at x 340 to 380 um
+     - -471.4 ps
+     - -25,281 ps
+     - 113, the directory met, the request address drawn away from its pins
+   * - ``top-pull-2``
+     - boxes at the cells' median x, the response side by its registers and
+       the logic in front of them
+     - -492.7 ps
+     - -10,738 ps
+     - 80, a fault in the hook left the logic out
+   * - ``top-pull-3``
+     - as ``top-pull-2``, with the logic
+     - -66.7 ps
+     - -407 ps
+     - 22, the request side's round-robin state 100 um from its grant logic
+   * - ``top-pull-4``
+     - a request box with every other arbiter cell
+     - -369.9 ps
+     - -9,392 ps
+     - 62, the buffers in front of the response pin registers drawn in too
+   * - ``top-pull-5``
+     - a request box of its registers and their logic
+     - -55.4 ps
+     - -783 ps
+     - 28
+
+``top-place-15`` was the flow run of ``top-pull-5``. It reached -347.6 ps:
+a few response pin registers that the new global placement had left in the
+strip (-347.6 ps), and ``desc_rsp_valid``, whose pin stood 234 um from the
+ready pin, feeding the credit count (-100.4 ps). ``top-place-16`` put the
+response valid and ready pins side by side in the middle of the response
+data pins, moved every pin register of the north inputs and its buffers
+under its pin, and gave the credit count and the ready flop a box under
+the ready pin. It reached -224.6 ps, now on the request side, where
+``desc_req_ready`` came 270 um down to the grant logic in the strip::
+
+     500.0 desc_req_ready
+     505.5 wire6922/A                  (44, 529) BUFx10_ASAP7_75t_R
+     743.8 desc_arbiter/place26903/A   (129, 306) BUFx6f_ASAP7_75t_R
+    1305.7 desc_arbiter/skid_valid[5]$_SDFF_PP0_/D     slack -224.6
+
+The request port therefore gained a skid buffer, whose few gates are the
+only logic that reads ``desc_req_ready``; the grant logic sees its
+registered ready. The bench still gives 888 pairs per thousand cycles and
+a latency of 8. ``top-place-17`` put that buffer in a box under the
+request pins and reached -402.2 ps, because the response box had taken a
+reset inverter, which sent the core reset 600 um east and back.
+``top-place-18`` kept the reset nets' buffers out of every box and moved
+the buffers between the request port and its pins under the pins. It
+reached -89.8 ps over 4 endpoints (TNS -138 ps): a scan input whose chain
+had been stitched before the moves (-89.8 ps), and two bits of the final
+hit merge's output word (-26.8 ps).
+
+``top-place-19`` swapped in the scan flip-flops and stitched the chains
+after the moves, in the hook after global placement, so that the chains
+follow the final locations. Its global placement set the core reset's
+synchronizer beside its pin on the north edge, and the reset then ran
+through a chain of nine buffers across the strip (WNS -217.9 ps, TNS
+-10,450 ps over 233 endpoints, of which the directory's credit counts
+-180 ps)::
+
+      62.5 core_reset_sync/second_stage$_DFF_PN0_/QN   (167, 528) DFFASRHQNx1_ASAP7_75t_L
+     603.4 place26875/A                                (288, 275) BUFx2_ASAP7_75t_R
+    1085.4 place26870/Y                                (416, 275) BUFx2_ASAP7_75t_R
+    1275.6 directory/credit[2].batch/count[0]$_SDFF_PP0_/D    slack -179.8
+
+The hook now moves each reset synchronizer to the median of its loads and
+takes the buffers off its net, so that the resizer buffers it again from
+there.
+
 ``make floorplan-check-top`` passes its 27 checks on ``top-place-6``: eight
 fixed slices, every channel 11.66 um, the L with six corners, all 1,244
 signal pins on their edges, routing to M7 with supply to M9, and five scan

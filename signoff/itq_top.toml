@@ -1,5 +1,6 @@
 # Instance traversal queue top
-include = "signoff/itq_top.limits.toml"
+# The bump feed points are written by make top-sources from the floorplan
+include = ["signoff/itq_top.limits.toml", "signoff/itq_top_sources.toml"]
 design = "designs/itq_top.json"
 name = "itq_top-$variant"
 

@@ -1284,6 +1284,7 @@ module itq_tb;
   // Bins closing and reopening in one slice
   task automatic test_reopen();
     int requests;
+    int fill_levels [2] = '{4, 7};
     configure(2, 1);
     set_stalls(0);
     ray_out_stall_percent = 10;
@@ -1304,26 +1305,30 @@ module itq_tb;
     check_registers();
 
     // Open a bin in every directory entry and give each line exactly FILL_THRESHOLD pairs
-    // AGE_LIMIT is at its maximum, so every bin closes by fill with all of its pairs and no line reopens.
-    $display("progress: reopen, every entry closed by fill");
-    configure(4, 255);
-    requests = memory_requests;
-    for (int round = 0; round < 4; round++) begin
-      for (int line = 0; line < 64; line++) begin
-        if (round == 0) begin
-          claim_ray(1000 + line);
+    // AGE_LIMIT is at its maximum, so every bin closes by fill with all of its pairs and no line reopens. A threshold
+    // of 7 is run as well, because with 4 a count-down that goes wrong in bit 2 still reaches zero at the fourth pair.
+    foreach (fill_levels[level]) begin
+      $display("progress: reopen, every entry closed by fill at FILL_THRESHOLD %0d", fill_levels[level]);
+      configure(fill_levels[level], 255);
+      requests = memory_requests;
+      for (int round = 0; round < fill_levels[level]; round++) begin
+        for (int line = 0; line < 64; line++) begin
+          if (round == 0) begin
+            claim_ray(1000 + line);
+          end
+          queue_pair(1000 + line, line_of(100 + line));
         end
-        queue_pair(1000 + line, line_of(100 + line));
       end
+      for (int line = 0; line < 64; line++) begin
+        queue_end(1000 + line);
+      end
+      drain("reopen full directory");
+      if (memory_requests - requests != 64) begin
+        fail($sformatf("64 lines of %0d pairs with FILL_THRESHOLD %0d made %0d batches", fill_levels[level],
+                       fill_levels[level], memory_requests - requests));
+      end
+      check_registers();
     end
-    for (int line = 0; line < 64; line++) begin
-      queue_end(1000 + line);
-    end
-    drain("reopen full directory");
-    if (memory_requests - requests != 64) begin
-      fail($sformatf("64 lines of 4 pairs with FILL_THRESHOLD 4 made %0d batches", memory_requests - requests));
-    end
-    check_registers();
 
     // Fill every slice's bin queue while ray_out_ready is held low, then let it drain
     // One line with FILL_THRESHOLD 128 puts a full bin in each slice in turn, so the port blocks only once

@@ -68,13 +68,14 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 # Scan
-# Flip-flops become scan flip-flops after the first coarse placement, and the chains are stitched by location there.
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_ROOT)/flow/scripts/scan_insert.tcl
+# Flip-flops become scan flip-flops after global placement, once the fenced blocks and the pin registers have been
+# moved, so that the chains are stitched by their final locations.
 export ITQ_SCAN_CHAINS = clk {0 1 2 3} ring_clk {4}
 
 export PLACE_DENSITY = 0.55
 export HOLD_SLACK_MARGIN = 15
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_place.tcl
+export POST_RESIZE_TCL = $(TOP_FLOW)/post_resize.tcl
 
 # Reports
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report.tcl
@@ -87,7 +88,7 @@ export NUM_CORES = 8
 # own repair after the tree is skipped, because the port budgets follow the built tree.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(TOP_ROOT)/flow/scripts/pre_cts.tcl
+export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_ROOT)/flow/scripts/post_cts.tcl
 export ITQ_SDC = $(SDC_FILE)
 export SETUP_SLACK_MARGIN = 0

@@ -3,39 +3,24 @@
 source [file join [file dirname [info script]] geometry.tcl]
 set block [ord::get_db_block]
 
+source [file join [file dirname [info script]] notch.tcl]
+source [file join [file dirname [info script]] fences.tcl]
+
+# Draw the fenced cells into their boxes
+set band_low [expr {$north_y + $slice_height + 2.0}]
+set band_high [expr {$die_height - $core_margin}]
+itq_fence_pull $block $core_margin [expr {$die_width - $core_margin}] [expr {$strip_low + 2.0}] [expr {$strip_high - 2.0}] \
+  $band_low $band_high
+itq_pull_pin_registers $block {pair_data* pair_valid desc_rsp_data* desc_rsp_valid desc_req_ready} $band_low $band_high
+itq_pull_output_buffers $block {desc_req_* desc_rsp_ready} $band_low
+itq_center_reset_syncs $block
+
+# Swap in scan flip-flops and stitch the chains by the final locations
+# Stitched before the moves, the chains crossed the fences, and a scan input ran 90 ps short (top-place-18).
+source [file join [file dirname [info script]] .. scripts scan_insert.tcl]
+
 # Move stray cells out of the notch
-#
-# Global placement can stop with a few cells still over the notch, where
-# there are no rows. Each is moved to the nearer notch edge, into the strip
-# or the west leg, and detailed placement legalizes it later.
-set notch_left [expr {round($notch_x * $dbu)}]
-set notch_top [expr {round($notch_y * $dbu)}]
-set moved 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {[$box xMax] <= $notch_left || [$box yMin] >= $notch_top} {
-    continue
-  }
-  set to_west [expr {[$box xMax] - $notch_left}]
-  set to_north [expr {$notch_top - [$box yMin]}]
-  if {$to_north <= $to_west} {
-    $inst setLocation [$box xMin] $notch_top
-  } else {
-    $inst setLocation [expr {$notch_left - [$box getDX]}] [$box yMin]
-  }
-  incr moved
-}
-puts "itq_top: moved $moved cells out of the notch"
-
-# Remove the fences of global placement
-foreach region [$block getRegions] {
-  puts "itq_top: removing the fence [$region getName] of [llength [$region getRegionInsts]] cells"
-  odb::dbRegion_destroy $region
-}
-
+itq_clear_notch $block $notch_x $notch_y
 
 log_cmd estimate_parasitics -placement
 

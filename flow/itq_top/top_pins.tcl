@@ -40,39 +40,39 @@ set north_pins {
   {pair_data[243]} {pair_data[244]} {pair_data[245]} {pair_data[246]} {pair_data[247]} {pair_data[248]} {pair_data[249]} {pair_data[250]}
   {pair_data[251]} {pair_data[252]} {pair_data[253]} {pair_data[254]} {pair_data[255]} {pair_data[256]} {pair_data[257]} {pair_data[258]}
   {pair_data[259]} {pair_data[260]} {pair_data[261]} {pair_data[262]} {pair_data[263]} {pair_data[264]} {pair_data[265]} {pair_data[266]}
-  {pair_data[267]} {pair_data[268]} {pair_data[269]} {pair_ready} {desc_rsp_valid} {desc_rsp_data[0]} {desc_rsp_data[1]} {desc_rsp_data[2]}
-  {desc_rsp_data[3]} {desc_rsp_data[4]} {desc_rsp_data[5]} {desc_rsp_data[6]} {desc_rsp_data[7]} {desc_rsp_data[8]} {desc_rsp_data[9]} {desc_rsp_data[10]}
-  {desc_rsp_data[11]} {desc_rsp_data[12]} {desc_rsp_data[13]} {desc_rsp_data[14]} {desc_rsp_data[15]} {desc_rsp_data[16]} {desc_rsp_data[17]} {desc_rsp_data[18]}
-  {desc_rsp_data[19]} {desc_rsp_data[20]} {desc_rsp_data[21]} {desc_rsp_data[22]} {desc_rsp_data[23]} {desc_rsp_data[24]} {desc_rsp_data[25]} {desc_rsp_data[26]}
-  {desc_rsp_data[27]} {desc_rsp_data[28]} {desc_rsp_data[29]} {desc_rsp_data[30]} {desc_rsp_data[31]} {desc_rsp_data[32]} {desc_rsp_data[33]} {desc_rsp_data[34]}
-  {desc_rsp_data[35]} {desc_rsp_data[36]} {desc_rsp_data[37]} {desc_rsp_data[38]} {desc_rsp_data[39]} {desc_rsp_data[40]} {desc_rsp_data[41]} {desc_rsp_data[42]}
-  {desc_rsp_data[43]} {desc_rsp_data[44]} {desc_rsp_data[45]} {desc_rsp_data[46]} {desc_rsp_data[47]} {desc_rsp_data[48]} {desc_rsp_data[49]} {desc_rsp_data[50]}
-  {desc_rsp_data[51]} {desc_rsp_data[52]} {desc_rsp_data[53]} {desc_rsp_data[54]} {desc_rsp_data[55]} {desc_rsp_data[56]} {desc_rsp_data[57]} {desc_rsp_data[58]}
-  {desc_rsp_data[59]} {desc_rsp_data[60]} {desc_rsp_data[61]} {desc_rsp_data[62]} {desc_rsp_data[63]} {desc_rsp_data[64]} {desc_rsp_data[65]} {desc_rsp_data[66]}
-  {desc_rsp_data[67]} {desc_rsp_data[68]} {desc_rsp_data[69]} {desc_rsp_data[70]} {desc_rsp_data[71]} {desc_rsp_data[72]} {desc_rsp_data[73]} {desc_rsp_data[74]}
-  {desc_rsp_data[75]} {desc_rsp_data[76]} {desc_rsp_data[77]} {desc_rsp_data[78]} {desc_rsp_data[79]} {desc_rsp_data[80]} {desc_rsp_data[81]} {desc_rsp_data[82]}
-  {desc_rsp_data[83]} {desc_rsp_data[84]} {desc_rsp_data[85]} {desc_rsp_data[86]} {desc_rsp_data[87]} {desc_rsp_data[88]} {desc_rsp_data[89]} {desc_rsp_data[90]}
-  {desc_rsp_data[91]} {desc_rsp_data[92]} {desc_rsp_data[93]} {desc_rsp_data[94]} {desc_rsp_data[95]} {desc_rsp_data[96]} {desc_rsp_data[97]} {desc_rsp_data[98]}
-  {desc_rsp_data[99]} {desc_rsp_data[100]} {desc_rsp_data[101]} {desc_rsp_data[102]} {desc_rsp_data[103]} {desc_rsp_data[104]} {desc_rsp_data[105]} {desc_rsp_data[106]}
-  {desc_rsp_data[107]} {desc_rsp_data[108]} {desc_rsp_data[109]} {desc_rsp_data[110]} {desc_rsp_data[111]} {desc_rsp_data[112]} {desc_rsp_data[113]} {desc_rsp_data[114]}
-  {desc_rsp_data[115]} {desc_rsp_data[116]} {desc_rsp_data[117]} {desc_rsp_data[118]} {desc_rsp_data[119]} {desc_rsp_data[120]} {desc_rsp_data[121]} {desc_rsp_data[122]}
-  {desc_rsp_data[123]} {desc_rsp_data[124]} {desc_rsp_data[125]} {desc_rsp_data[126]} {desc_rsp_data[127]} {desc_rsp_data[128]} {desc_rsp_data[129]} {desc_rsp_data[130]}
-  {desc_rsp_data[131]} {desc_rsp_data[132]} {desc_rsp_data[133]} {desc_rsp_data[134]} {desc_rsp_data[135]} {desc_rsp_data[136]} {desc_rsp_data[137]} {desc_rsp_data[138]}
-  {desc_rsp_data[139]} {desc_rsp_data[140]} {desc_rsp_data[141]} {desc_rsp_data[142]} {desc_rsp_data[143]} {desc_rsp_data[144]} {desc_rsp_data[145]} {desc_rsp_data[146]}
-  {desc_rsp_data[147]} {desc_rsp_data[148]} {desc_rsp_data[149]} {desc_rsp_data[150]} {desc_rsp_data[151]} {desc_rsp_data[152]} {desc_rsp_data[153]} {desc_rsp_data[154]}
-  {desc_rsp_data[155]} {desc_rsp_data[156]} {desc_rsp_data[157]} {desc_rsp_data[158]} {desc_rsp_data[159]} {desc_rsp_data[160]} {desc_rsp_data[161]} {desc_rsp_data[162]}
-  {desc_rsp_data[163]} {desc_rsp_data[164]} {desc_rsp_data[165]} {desc_rsp_data[166]} {desc_rsp_data[167]} {desc_rsp_data[168]} {desc_rsp_data[169]} {desc_rsp_data[170]}
-  {desc_rsp_data[171]} {desc_rsp_data[172]} {desc_rsp_data[173]} {desc_rsp_data[174]} {desc_rsp_data[175]} {desc_rsp_data[176]} {desc_rsp_data[177]} {desc_rsp_data[178]}
-  {desc_rsp_data[179]} {desc_rsp_data[180]} {desc_rsp_data[181]} {desc_rsp_data[182]} {desc_rsp_data[183]} {desc_rsp_data[184]} {desc_rsp_data[185]} {desc_rsp_data[186]}
-  {desc_rsp_data[187]} {desc_rsp_data[188]} {desc_rsp_data[189]} {desc_rsp_data[190]} {desc_rsp_data[191]} {desc_rsp_data[192]} {desc_rsp_data[193]} {desc_rsp_data[194]}
-  {desc_rsp_data[195]} {desc_rsp_data[196]} {desc_rsp_data[197]} {desc_rsp_data[198]} {desc_rsp_data[199]} {desc_rsp_data[200]} {desc_rsp_data[201]} {desc_rsp_data[202]}
-  {desc_rsp_data[203]} {desc_rsp_data[204]} {desc_rsp_data[205]} {desc_rsp_data[206]} {desc_rsp_data[207]} {desc_rsp_data[208]} {desc_rsp_data[209]} {desc_rsp_data[210]}
-  {desc_rsp_data[211]} {desc_rsp_data[212]} {desc_rsp_data[213]} {desc_rsp_data[214]} {desc_rsp_data[215]} {desc_rsp_data[216]} {desc_rsp_data[217]} {desc_rsp_data[218]}
-  {desc_rsp_data[219]} {desc_rsp_data[220]} {desc_rsp_data[221]} {desc_rsp_data[222]} {desc_rsp_data[223]} {desc_rsp_data[224]} {desc_rsp_data[225]} {desc_rsp_data[226]}
-  {desc_rsp_data[227]} {desc_rsp_data[228]} {desc_rsp_data[229]} {desc_rsp_data[230]} {desc_rsp_data[231]} {desc_rsp_data[232]} {desc_rsp_data[233]} {desc_rsp_data[234]}
-  {desc_rsp_data[235]} {desc_rsp_data[236]} {desc_rsp_data[237]} {desc_rsp_data[238]} {desc_rsp_data[239]} {desc_rsp_data[240]} {desc_rsp_data[241]} {desc_rsp_data[242]}
-  {desc_rsp_data[243]} {desc_rsp_data[244]} {desc_rsp_data[245]} {desc_rsp_data[246]} {desc_rsp_data[247]} {desc_rsp_data[248]} {desc_rsp_data[249]} {desc_rsp_data[250]}
-  {desc_rsp_data[251]} {desc_rsp_data[252]} {desc_rsp_data[253]} {desc_rsp_data[254]} {desc_rsp_data[255]} {desc_rsp_ready}
+  {pair_data[267]} {pair_data[268]} {pair_data[269]} {pair_ready} {desc_rsp_data[0]} {desc_rsp_data[1]} {desc_rsp_data[2]} {desc_rsp_data[3]}
+  {desc_rsp_data[4]} {desc_rsp_data[5]} {desc_rsp_data[6]} {desc_rsp_data[7]} {desc_rsp_data[8]} {desc_rsp_data[9]} {desc_rsp_data[10]} {desc_rsp_data[11]}
+  {desc_rsp_data[12]} {desc_rsp_data[13]} {desc_rsp_data[14]} {desc_rsp_data[15]} {desc_rsp_data[16]} {desc_rsp_data[17]} {desc_rsp_data[18]} {desc_rsp_data[19]}
+  {desc_rsp_data[20]} {desc_rsp_data[21]} {desc_rsp_data[22]} {desc_rsp_data[23]} {desc_rsp_data[24]} {desc_rsp_data[25]} {desc_rsp_data[26]} {desc_rsp_data[27]}
+  {desc_rsp_data[28]} {desc_rsp_data[29]} {desc_rsp_data[30]} {desc_rsp_data[31]} {desc_rsp_data[32]} {desc_rsp_data[33]} {desc_rsp_data[34]} {desc_rsp_data[35]}
+  {desc_rsp_data[36]} {desc_rsp_data[37]} {desc_rsp_data[38]} {desc_rsp_data[39]} {desc_rsp_data[40]} {desc_rsp_data[41]} {desc_rsp_data[42]} {desc_rsp_data[43]}
+  {desc_rsp_data[44]} {desc_rsp_data[45]} {desc_rsp_data[46]} {desc_rsp_data[47]} {desc_rsp_data[48]} {desc_rsp_data[49]} {desc_rsp_data[50]} {desc_rsp_data[51]}
+  {desc_rsp_data[52]} {desc_rsp_data[53]} {desc_rsp_data[54]} {desc_rsp_data[55]} {desc_rsp_data[56]} {desc_rsp_data[57]} {desc_rsp_data[58]} {desc_rsp_data[59]}
+  {desc_rsp_data[60]} {desc_rsp_data[61]} {desc_rsp_data[62]} {desc_rsp_data[63]} {desc_rsp_data[64]} {desc_rsp_data[65]} {desc_rsp_data[66]} {desc_rsp_data[67]}
+  {desc_rsp_data[68]} {desc_rsp_data[69]} {desc_rsp_data[70]} {desc_rsp_data[71]} {desc_rsp_data[72]} {desc_rsp_data[73]} {desc_rsp_data[74]} {desc_rsp_data[75]}
+  {desc_rsp_data[76]} {desc_rsp_data[77]} {desc_rsp_data[78]} {desc_rsp_data[79]} {desc_rsp_data[80]} {desc_rsp_data[81]} {desc_rsp_data[82]} {desc_rsp_data[83]}
+  {desc_rsp_data[84]} {desc_rsp_data[85]} {desc_rsp_data[86]} {desc_rsp_data[87]} {desc_rsp_data[88]} {desc_rsp_data[89]} {desc_rsp_data[90]} {desc_rsp_data[91]}
+  {desc_rsp_data[92]} {desc_rsp_data[93]} {desc_rsp_data[94]} {desc_rsp_data[95]} {desc_rsp_data[96]} {desc_rsp_data[97]} {desc_rsp_data[98]} {desc_rsp_data[99]}
+  {desc_rsp_data[100]} {desc_rsp_data[101]} {desc_rsp_data[102]} {desc_rsp_data[103]} {desc_rsp_data[104]} {desc_rsp_data[105]} {desc_rsp_data[106]} {desc_rsp_data[107]}
+  {desc_rsp_data[108]} {desc_rsp_data[109]} {desc_rsp_data[110]} {desc_rsp_data[111]} {desc_rsp_data[112]} {desc_rsp_data[113]} {desc_rsp_data[114]} {desc_rsp_data[115]}
+  {desc_rsp_data[116]} {desc_rsp_data[117]} {desc_rsp_data[118]} {desc_rsp_data[119]} {desc_rsp_data[120]} {desc_rsp_data[121]} {desc_rsp_data[122]} {desc_rsp_data[123]}
+  {desc_rsp_data[124]} {desc_rsp_data[125]} {desc_rsp_data[126]} {desc_rsp_data[127]} {desc_rsp_valid} {desc_rsp_ready} {desc_rsp_data[128]} {desc_rsp_data[129]}
+  {desc_rsp_data[130]} {desc_rsp_data[131]} {desc_rsp_data[132]} {desc_rsp_data[133]} {desc_rsp_data[134]} {desc_rsp_data[135]} {desc_rsp_data[136]} {desc_rsp_data[137]}
+  {desc_rsp_data[138]} {desc_rsp_data[139]} {desc_rsp_data[140]} {desc_rsp_data[141]} {desc_rsp_data[142]} {desc_rsp_data[143]} {desc_rsp_data[144]} {desc_rsp_data[145]}
+  {desc_rsp_data[146]} {desc_rsp_data[147]} {desc_rsp_data[148]} {desc_rsp_data[149]} {desc_rsp_data[150]} {desc_rsp_data[151]} {desc_rsp_data[152]} {desc_rsp_data[153]}
+  {desc_rsp_data[154]} {desc_rsp_data[155]} {desc_rsp_data[156]} {desc_rsp_data[157]} {desc_rsp_data[158]} {desc_rsp_data[159]} {desc_rsp_data[160]} {desc_rsp_data[161]}
+  {desc_rsp_data[162]} {desc_rsp_data[163]} {desc_rsp_data[164]} {desc_rsp_data[165]} {desc_rsp_data[166]} {desc_rsp_data[167]} {desc_rsp_data[168]} {desc_rsp_data[169]}
+  {desc_rsp_data[170]} {desc_rsp_data[171]} {desc_rsp_data[172]} {desc_rsp_data[173]} {desc_rsp_data[174]} {desc_rsp_data[175]} {desc_rsp_data[176]} {desc_rsp_data[177]}
+  {desc_rsp_data[178]} {desc_rsp_data[179]} {desc_rsp_data[180]} {desc_rsp_data[181]} {desc_rsp_data[182]} {desc_rsp_data[183]} {desc_rsp_data[184]} {desc_rsp_data[185]}
+  {desc_rsp_data[186]} {desc_rsp_data[187]} {desc_rsp_data[188]} {desc_rsp_data[189]} {desc_rsp_data[190]} {desc_rsp_data[191]} {desc_rsp_data[192]} {desc_rsp_data[193]}
+  {desc_rsp_data[194]} {desc_rsp_data[195]} {desc_rsp_data[196]} {desc_rsp_data[197]} {desc_rsp_data[198]} {desc_rsp_data[199]} {desc_rsp_data[200]} {desc_rsp_data[201]}
+  {desc_rsp_data[202]} {desc_rsp_data[203]} {desc_rsp_data[204]} {desc_rsp_data[205]} {desc_rsp_data[206]} {desc_rsp_data[207]} {desc_rsp_data[208]} {desc_rsp_data[209]}
+  {desc_rsp_data[210]} {desc_rsp_data[211]} {desc_rsp_data[212]} {desc_rsp_data[213]} {desc_rsp_data[214]} {desc_rsp_data[215]} {desc_rsp_data[216]} {desc_rsp_data[217]}
+  {desc_rsp_data[218]} {desc_rsp_data[219]} {desc_rsp_data[220]} {desc_rsp_data[221]} {desc_rsp_data[222]} {desc_rsp_data[223]} {desc_rsp_data[224]} {desc_rsp_data[225]}
+  {desc_rsp_data[226]} {desc_rsp_data[227]} {desc_rsp_data[228]} {desc_rsp_data[229]} {desc_rsp_data[230]} {desc_rsp_data[231]} {desc_rsp_data[232]} {desc_rsp_data[233]}
+  {desc_rsp_data[234]} {desc_rsp_data[235]} {desc_rsp_data[236]} {desc_rsp_data[237]} {desc_rsp_data[238]} {desc_rsp_data[239]} {desc_rsp_data[240]} {desc_rsp_data[241]}
+  {desc_rsp_data[242]} {desc_rsp_data[243]} {desc_rsp_data[244]} {desc_rsp_data[245]} {desc_rsp_data[246]} {desc_rsp_data[247]} {desc_rsp_data[248]} {desc_rsp_data[249]}
+  {desc_rsp_data[250]} {desc_rsp_data[251]} {desc_rsp_data[252]} {desc_rsp_data[253]} {desc_rsp_data[254]} {desc_rsp_data[255]}
 }
 
 set west_pins {

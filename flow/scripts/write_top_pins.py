@@ -36,7 +36,15 @@ def north_order():
     # over the middle of the strip where the directory is placed.
     pair = expand(PAIR)
     half = len(pair) // 2
-    return expand(DESC_REQ) + pair[:half] + expand(CORE_CLOCK) + pair[half:] + expand(DESC_RSP)
+
+    # Put the response handshake pins side by side in the middle of their
+    # data, so the ready flop and its credit count sit beside both pins, over
+    # the response datapath (top-place-15 missed by 100 ps with them 234 um
+    # apart).
+    valid, data, ready = (expand([port]) for port in DESC_RSP)
+    half_data = len(data) // 2
+    response = data[:half_data] + valid + ready + data[half_data:]
+    return expand(DESC_REQ) + pair[:half] + expand(CORE_CLOCK) + pair[half:] + response
 
 
 def tcl_list(name, pins):
