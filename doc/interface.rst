@@ -712,11 +712,11 @@ Resets
 
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each
 is asserted asynchronously and released through two flip-flops on its own
-clock. The link partners on ``clk`` share the core reset. Each reset must
-be held low for at least 8 rising edges of its own clock. The relays and
-the slices take the core reset through registers of their own, so a
-shorter pulse can leave them out of step, and a credit returned in the
-cycle that the reset began can then be counted twice.
+clock. The link partners on ``clk`` share the core reset. ``rst_n`` must be
+held low for at least 8 rising edges of ``clk``. The relays and the slices
+take the core reset through registers of their own, so a shorter pulse
+can leave them out of step, and a credit returned in the cycle that the
+reset began can then be counted twice.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1

@@ -188,6 +188,70 @@ Runs
      - not routed
      - not run
      - 79 violating endpoints, 55.2% LVT and 44.8% RVT
+   * - ``top-place-14``
+     - global placement with the fences as groups
+     - stopped (GPL-0304)
+     -
+     -
+     -
+     -
+     -
+   * - ``top-place-15``
+     - fenced cells drawn into boxes after global placement
+     - -347.6 ps
+     - -1,752 ps
+     - not timed
+     - not routed
+     - not run
+     - 27 violating endpoints
+   * - ``top-place-16``
+     - pin registers under their pins, response handshake pins side by side
+     - -224.6 ps
+     - -4,006 ps
+     - not timed
+     - not routed
+     - not run
+     - 40 violating endpoints
+   * - ``top-synth-4``
+     - synthesis, request port skid buffer
+     -
+     -
+     -
+     -
+     -
+     - 41,382 cells of its own
+   * - ``top-place-17``
+     - request port buffer under its pins
+     - -402.2 ps
+     - -5,479 ps
+     - not timed
+     - not routed
+     - not run
+     - 48 violating endpoints
+   * - ``top-place-18``
+     - reset buffers out of the boxes, request output buffers under the pins
+     - -89.8 ps
+     - -138 ps
+     - not timed
+     - not routed
+     - not run
+     - 4 violating endpoints
+   * - ``top-place-19``
+     - scan flip-flops swapped and stitched after the moves
+     - -217.9 ps
+     - -10,450 ps
+     - not timed
+     - not routed
+     - not run
+     - 233 violating endpoints
+   * - ``top-place-20``
+     - reset synchronizers at the middle of their loads
+     - -47.9 ps
+     - -1,063 ps
+     - not timed
+     - not routed
+     - not run
+     - 64 violating endpoints
    * - ``slice-place-5``
      - resizer, final-hit word on enable multiplexers
      - -62.5 ps
@@ -754,6 +818,37 @@ The hook now moves each reset synchronizer to the median of its loads and
 takes the buffers off its net, so that the resizer buffers it again from
 there.
 
+``top-place-20`` meets the placed target: WNS -47.9 ps and TNS -1,063 ps
+at SS over 64 endpoints, against -57 ps, with ideal clocks and the flow's
+constraints (the same with ``scan_en`` held at 0, as in sign-off's func
+mode). The directory, the response word and the request side have no
+violating endpoint left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - ``top-place-13``
+     - ``top-place-20``
+   * - response bus word
+     - -452.9 ps (50)
+     - met
+   * - directory due flags, credits and hit reductions
+     - -204.7 ps (23)
+     - met
+   * - ``desc_rsp_ready`` and the response credits
+     - -53.9 ps (2)
+     - -27.7 ps (2)
+   * - ray merge output word
+     - met
+     - -43.8 ps (61)
+   * - ``scan_out``
+     - met
+     - -47.9 ps (1)
+   * - all
+     - -452.9 ps, -8,537 ps (79)
+     - -47.9 ps, -1,063 ps (64)
+
 ``make floorplan-check-top`` passes its 27 checks on ``top-place-6``: eight
 fixed slices, every channel 11.66 um, the L with six corners, all 1,244
 signal pins on their edges, routing to M7 with supply to M9, and five scan
@@ -1032,7 +1127,11 @@ of commit ``93da470`` on the RTL as it now stands. Both pass their bars:
 the top's draw 27 of 30 and 16 of 20, the slice's draw 28 of 30 and 19 of
 20. The coverage check in the same run gave 100% of 1,051 lines and 454
 branches at the top and of 521 lines and 223 branches at the slice. The
-survivors are listed here, and none has a better test yet:
+survivors are listed here with what was found for each. Each was applied
+by hand to a scratch copy of the RTL and run through all eleven runs of the
+bench. For the eight that pass, a scratch copy of the bench that hashed
+every output port at every clock edge gave traces identical to the
+design's; that is simulation evidence, not a proof.
 
 .. list-table:: Survivors of ``mutants-4`` and ``slice-mutants-2``
    :header-rows: 1
@@ -1042,34 +1141,54 @@ survivors are listed here, and none has a better test yet:
      - State
    * - top
      - 12, ``rayop_fifo.full`` stuck at 0 in one slice
-     - not analysed, needs a test that fills the INC/END FIFO
+     - no port sees it: the directory holds exactly 8 INC/END credits per
+       slice and returns one only when an operation leaves the FIFO, so a
+       push never meets a full FIFO (the hitstall run fills it)
    * - top
      - 15, ``merge_valid`` stuck at 1 in ``final_push``
-     - not analysed
+     - no port sees it: the merge's operation flags are registered from the
+       same issue terms, so they are 0 whenever ``merge_valid`` is 0
    * - top
      - 26, reset value of one distribution relay bit inverted
-     - not analysed, reaches only the first cycle after reset
+     - no port sees it: the bogus pair valid reaches slice 0 only at the
+       first reset edge, when the slice is already in reset
    * - top
      - 90, ``pair_valid`` stuck at 1 at a bin head update
-     - not analysed
+     - no port sees it: the head of an empty bin is never read, and the next
+       pair writes it again
    * - top
      - 99, a hit-state bank's clock-gate enable stuck at 1
-     - a gate held open changes no data, so no port-level test can see it
+     - no port sees it: the register file's read and write blocks have the
+       gate's enables as their own, so an extra clock edge changes nothing
    * - top
      - 100, ``hold_valid != 0`` stuck at 1 in the ray merge's take
-     - not analysed
+     - changes the port only in the order of lanes from two slices that
+       arrive at the same edge after an idle cycle, which the interface
+       leaves free; no check from the specification can reject it
    * - top
      - 109, bit 2 of an entry's pair count decrement inverted
-     - not analysed, needs a fill threshold above 4 with a close checked by count
+     - killed by the reopen run, which now also closes every entry by fill at
+       a threshold of 7 (``64 lines of 7 pairs with FILL_THRESHOLD 7 made 66
+       batches``)
    * - slice
      - 13, a clock gate's reset term inverted on a hit-state bank
-     - not analysed
+     - no port sees it, as for top 99; records are cleared in reset and read
+       only after a write with the gate open
    * - slice
      - 20, one tag valid bit stuck at 0 in a pipeline gate's enable
-     - as in ``slice-mutants-1``, not analysed
+     - no port sees it: the tag valids come in runs of at least six, so bit
+       3 is never set without bit 2 or bit 4
    * - slice
      - 91, ``merge_end`` stuck at 1 in the merged record's open flag
-     - as in ``slice-mutants-1``, behaves like an idle record
+     - no port sees it: the record it marks open is all zero and behaves
+       exactly like an idle one
+
+The same probe found a weakness outside the mutants: a core reset shorter
+than about three cycles, given in mid-traffic, often left the directory
+with one credit too many for a slice, because the return relay leaves
+reset two edges before the slices. The interface now requires ``rst_n``
+to be held low for at least 8 edges of ``clk``. The bench holds it for 20
+cycles, and no run checks a shorter pulse.
 
 Protocol models
 ---------------

@@ -2,7 +2,7 @@
 
 The instance traversal queue sits between the upper-tree and lower-tree traversal units of a GPU ray-tracing core. It bins ray and instance pairs per instance, transforms each batch into the instance's object space with FP32 fused multiply-add pipelines, sends the rays to the lower-tree units, and merges their results into each ray's closest hit. It is built in ASAP7 as a top level (`itq_top`) with eight copies of one hardened slice (`itq_slice`), to be signed off at 870 MHz and taken to 900 MHz by timing ECO.
 
-The design is not signed off. The full RTL passes its testbench at both levels. The slice is routed to GDS and has had its first whole `signoff` run. The top is placed on its floorplan, on the views of the routed slice, but misses its placed timing target, so it has no clock tree or routing yet.
+The design is not signed off. The full RTL passes its testbench at both levels. The slice is routed to GDS and has had its first whole `signoff` run. The top is placed on its floorplan, on the views of the routed slice, and meets its placed timing target.
 
 ![Routed slice](runs/itq_slice_route.png) ![Placed top](runs/itq_top_place.png)
 
@@ -15,15 +15,15 @@ Each figure names the run that made it, as recorded in `runs/README.rst`. Timing
 | Slice timing, routed | no negative slack at 1.149 ns | setup -9.0 ps, TNS -45.0 ps (miss, estimate: an SRAM write-data path); hold +8.7 ps at FF | `slice-route-1` |
 | Slice routing | no router marker, no antenna violation | 0 and 0 | `slice-route-1` |
 | Slice timing, placed with scan | WNS no worse than -57 ps | -62.5 ps (miss by 5.5 ps), +0.8 ps after the tree | `slice-place-5`, `slice-cts-3` |
-| Top timing, placed with scan | WNS no worse than -57 ps | -452.9 ps, TNS -8,537 ps (miss) | `top-place-13` |
+| Top timing, placed with scan | WNS no worse than -57 ps | -47.9 ps, TNS -1,063 ps | `top-place-20` |
 | Sustained pairs per thousand cycles | at least 850 | 888 | `bench-2`, `+test=workload` |
 | Last result to final hit | at most 10 cycles | 8 | `bench-2`, `+test=latency` |
 | Line and branch coverage | at least 90% | 100% and 100% at both levels | `mutants-4` CI run, `slice-signoff-1` |
 | Mutants caught, top draw | 26 of 30 and 14 of 20 | 27 of 30 and 16 of 20 | `mutants-4` |
 | Mutants caught, slice draw | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | `slice-mutants-2` |
 | Cells per slice | 27,000 planned | 61,550 (miss) | `slice-synth-2` |
-| Cells of the top's own | 18,000 required, 36,000 at most in the plan | 40,835 (miss) | `top-synth-3` |
-| SLVT share of cells | at most 28%, 15% in the base database | 0% at both levels | `slice-route-1`, `top-place-13` |
+| Cells of the top's own | 18,000 required, 36,000 at most in the plan | 41,382 (miss) | `top-synth-4` |
+| SLVT share of cells | at most 28%, 15% in the base database | 0% at both levels | `slice-route-1`, `top-place-20` |
 | Slice utilization at the start | 54% | 54.2% | `slice-place-4` |
 | L outline, notch of the bounding box | 40% of W, 45% of H | 40.0% and 45.0% of 533.09 x 530.01 um | `top-place-3` |
 | Channels between slices | at most 12 um | 11.664 um | `top-place-3` |
@@ -37,14 +37,14 @@ What is closed:
 - The Python reference model (`model/itq_model.py`), bit-exact for the transform and the merge, with its tests, and two Murphi models of the completion protocol and the hit-state pipeline (`make model`).
 - The full-size RTL of both levels. All eleven runs of the top-level testbench pass, the slice is tested where it stands through the top's bench, the mutation checks pass at both levels, and `signoff`'s coverage check passes at both levels in CI.
 - A four-state Icarus simulation of the top (`make fourstate`), in which no control output is unknown after reset.
+- The top's placement: after global placement, the directory, the descriptor response datapath and the request side are drawn into boxes of their own, the north pin registers, the response credit count and the request port's skid buffer sit under their pins, and the scan chains are stitched by the final locations (`top-place-20`).
 - The slice from RTL to GDS: scan chains stitched by location, its own clock tree with the register files on the register tree, routing without markers, and its timing views for the top, written one corner a session from the routed database.
 
 What is open, with its reason, stands in `signoff/pending`:
 
-- The placed top misses its timing target. Its directory met once its cells stayed together (`top-place-8`, -11.7 ps), and the misses that remain come from where the placer puts the directory and the descriptor response datapath, between the north pins and the strip.
 - The slice's first `signoff` run (`slice-signoff-1`) fails on setup slack (-9.0 ps), slew, clock slew, static IR drop, the gate-level simulations and its record, which has no row yet. Each miss has its row in `signoff/pending`.
 - Both levels are over their planned cell counts. The cause is storage that has to hold its value, since ASAP7 has no enable flip-flop.
-- Ten mutants survive the two draws and have no better test yet (`runs/README.rst`, section Bench and mutants).
+- Of the ten survivors of the last two mutant draws, one now fails a better test, eight change nothing that a port can see, and one changes only the order of lanes on `ray_out`, which the interface leaves free (`runs/README.rst`, section Bench and mutants).
 - The top's clock tree, routing and GDS, `make signoff` end to end, flat timing, the top's IR drop and the RTL freeze have not been reached.
 
 ## Tools
