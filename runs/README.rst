@@ -252,6 +252,22 @@ Runs
      - not routed
      - not run
      - 64 violating endpoints
+   * - ``mutants-5``
+     - CI dry run of ``582bf4a``, top draw
+     -
+     -
+     -
+     -
+     -
+     - 27 of 30 and 17 of 20 caught, 100% lines and branches
+   * - ``slice-mutants-3``
+     - CI dry run of ``582bf4a``, slice draw
+     -
+     -
+     -
+     -
+     -
+     - 28 of 30 and 19 of 20 caught, 100% lines and branches
    * - ``slice-place-5``
      - resizer, final-hit word on enable multiplexers
      - -62.5 ps
@@ -1153,6 +1169,10 @@ design's; that is simulation evidence, not a proof.
      - no port sees it: the bogus pair valid reaches slice 0 only at the
        first reset edge, when the slice is already in reset
    * - top
+     - 27 (``mutants-5``), bit 0 of the valid relay's reset value inverted
+     - the same bit as 26, slice 0's pair valid at the first reset edge; not
+       run by hand
+   * - top
      - 90, ``pair_valid`` stuck at 1 at a bin head update
      - no port sees it: the head of an empty bin is never read, and the next
        pair writes it again
@@ -1189,6 +1209,14 @@ with one credit too many for a slice, because the return relay leaves
 reset two edges before the slices. The interface now requires ``rst_n``
 to be held low for at least 8 edges of ``clk``. The bench holds it for 20
 cycles, and no run checks a shorter pulse.
+
+``mutants-5`` and ``slice-mutants-3`` ran in the clean-checkout CI dry
+run of commit ``582bf4a`` (``.ci/run`` with an empty HOME, 23 minutes,
+passed), on the RTL with the request port's skid buffer and the bench with
+the second fill threshold. The top's draw caught 27 of 30 and 17 of 20
+(survivors 12, 15, 27, 90, 99 and 100), the slice's 28 of 30 and 19 of 20
+(survivor 13 among them), and coverage stayed at 100% of lines and
+branches at both levels.
 
 Protocol models
 ---------------

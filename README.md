@@ -18,9 +18,9 @@ Each figure names the run that made it, as recorded in `runs/README.rst`. Timing
 | Top timing, placed with scan | WNS no worse than -57 ps | -47.9 ps, TNS -1,063 ps | `top-place-20` |
 | Sustained pairs per thousand cycles | at least 850 | 888 | `bench-2`, `+test=workload` |
 | Last result to final hit | at most 10 cycles | 8 | `bench-2`, `+test=latency` |
-| Line and branch coverage | at least 90% | 100% and 100% at both levels | `mutants-4` CI run, `slice-signoff-1` |
-| Mutants caught, top draw | 26 of 30 and 14 of 20 | 27 of 30 and 16 of 20 | `mutants-4` |
-| Mutants caught, slice draw | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | `slice-mutants-2` |
+| Line and branch coverage | at least 90% | 100% and 100% at both levels | `mutants-5` CI run, `slice-mutants-3` |
+| Mutants caught, top draw | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20 | `mutants-5` |
+| Mutants caught, slice draw | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | `slice-mutants-3` |
 | Cells per slice | 27,000 planned | 61,550 (miss) | `slice-synth-2` |
 | Cells of the top's own | 18,000 required, 36,000 at most in the plan | 41,382 (miss) | `top-synth-4` |
 | SLVT share of cells | at most 28%, 15% in the base database | 0% at both levels | `slice-route-1`, `top-place-20` |
