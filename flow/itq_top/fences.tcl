@@ -27,8 +27,7 @@
 
 # Name, box width in um, seed patterns, excluded patterns, whether the
 # combinational logic in front of the seeds' inputs joins them, and a pin
-# that the box stands under, in the band between the north slices and the
-# die edge, in place of the strip
+# that the box stands under, in the strip's top rows
 proc itq_fence_list {} {
   return {
     {directory_fence 130.0 {directory/*} {directory/input_stage/port_*} 0}
@@ -36,6 +35,7 @@ proc itq_fence_list {} {
       {desc_arbiter/g_beat* desc_arbiter/beat_* desc_arbiter/bus_desc_* desc_arbiter/bus_gate*
        desc_arbiter/send_high* desc_arbiter/second_beat* desc_arbiter/owners/*}
       {desc_arbiter/port_*} 1}
+    {register_fence 40.0 {register_block/*} {} 0}
     {request_port_fence 40.0 {desc_arbiter/request_port/* desc_arbiter/owner_push*} {} 1 desc_req_valid}
     {request_fence 40.0
       {desc_arbiter/g_request* desc_arbiter/skid_* desc_arbiter/after_last* desc_arbiter/reserved*
@@ -66,6 +66,10 @@ proc itq_fence_sequential {inst} {
   return [regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)} [[$inst getMaster] getName]]
 }
 
+# The register block goes into the strip too. The placer had set it by the
+# ring pins on the south edge, where the core clock reached its registers
+# 280 ps after the mean arrival (top-cts-2).
+#
 # The response port's credit count and ready flop go under the ready pin,
 # beside the valid pin, so the ready flop reads only flops beside the pins.
 # The request port's skid buffer and the owner push, the only logic that
@@ -269,13 +273,14 @@ proc itq_fence_pull {block strip_left strip_right strip_low strip_high band_low 
   }
 }
 
-# Move the pin registers of the north inputs under their pins
+# Move the pin registers of the north inputs into the strip's top rows under their pins
 # Each input of the pair and response ports lands in a plain register. The
-# register and the buffers in front of it go under the pin, so the long wire
-# down to the strip gets the next cycle. A few of them were left in the
-# strip and the channels and missed by up to 348 ps (top-place-15). The
-# buffers of the response valid and the request ready follow their pins too,
-# since the logic that they feed lies in the pin fences.
+# register and the buffers in front of it go straight below the pin, so the
+# wire over the slice is the only load on the input's budget, and the wire
+# along the strip gets the next cycle. Left to the placer, a few of them
+# stayed far along the strip and missed by up to 348 ps (top-place-15). The
+# buffers of the response valid and the request ready follow their pins
+# too, since the logic that they feed lies in the pin fences.
 proc itq_pull_pin_registers {block patterns band_low band_high} {
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
@@ -331,7 +336,7 @@ proc itq_pull_pin_registers {block patterns band_low band_high} {
   puts "itq_top: moved $moved pin registers and buffers under $pins north input pins"
 }
 
-# Move the buffers between a north output's register and its pin under the pin
+# Move the buffers between a north output's register and its pin below the pin
 # Left where the placer had put them for the register's old place, they
 # took the request address down to the strip and back (-117 ps in
 # top-place-17).

@@ -7,8 +7,11 @@ source [file join [file dirname [info script]] notch.tcl]
 source [file join [file dirname [info script]] fences.tcl]
 
 # Draw the fenced cells into their boxes
-set band_low [expr {$north_y + $slice_height + 2.0}]
-set band_high [expr {$die_height - $core_margin}]
+# Pin registers and the logic that reads a ready input go to the strip's top rows, under their pins
+# In the band above the north slices they were clocked 280 ps after the mean arrival, because the tree reaches the
+# band only over the slices, and input hold then missed by 230 ps at FF (top-cts-2).
+set band_high [expr {$strip_high - 2.0}]
+set band_low [expr {$band_high - 4.0}]
 itq_fence_pull $block $core_margin [expr {$die_width - $core_margin}] [expr {$strip_low + 2.0}] [expr {$strip_high - 2.0}] \
   $band_low $band_high
 itq_pull_pin_registers $block {pair_data* pair_valid desc_rsp_data* desc_rsp_valid desc_req_ready} $band_low $band_high
