@@ -2,7 +2,7 @@
 
 The instance traversal queue sits between the upper-tree and lower-tree traversal units of a GPU ray-tracing core. It bins ray and instance pairs per instance, transforms each batch into the instance's object space with FP32 fused multiply-add pipelines, sends the rays to the lower-tree units, and merges their results into each ray's closest hit. It is built in ASAP7 as a top level (`itq_top`) with eight copies of one hardened slice (`itq_slice`), to be signed off at 870 MHz and taken to 900 MHz by timing ECO.
 
-The design is not signed off. The full RTL passes its testbench at both levels. The slice is routed to GDS and has had its first whole `signoff` run. The top is placed on its floorplan, on the views of the routed slice, and meets its placed timing target.
+The design is not signed off. The full RTL passes its testbench at both levels. The slice is routed to GDS and has had its first whole `signoff` run. The top is placed on its floorplan, on the views of the routed slice, meets its placed timing target, and has its clock tree; it is not routed yet.
 
 ![Routed slice](runs/itq_slice_route.png) ![Placed top](runs/itq_top_place.png)
 
@@ -16,6 +16,7 @@ Each figure names the run that made it, as recorded in `runs/README.rst`. Timing
 | Slice routing | no router marker, no antenna violation | 0 and 0 | `slice-route-1` |
 | Slice timing, placed with scan | WNS no worse than -57 ps | -62.5 ps (miss by 5.5 ps), +0.8 ps after the tree | `slice-place-5`, `slice-cts-3` |
 | Top timing, placed with scan | WNS no worse than -57 ps | -47.9 ps, TNS -1,063 ps | `top-place-20` |
+| Top timing after the clock tree | no negative slack | setup -59.4 ps, TNS -156 ps; hold -43.8 ps, TNS -584 ps (miss) | `top-cts-3` |
 | Sustained pairs per thousand cycles | at least 850 | 888 | `bench-2`, `+test=workload` |
 | Last result to final hit | at most 10 cycles | 8 | `bench-2`, `+test=latency` |
 | Line and branch coverage | at least 90% | 100% and 100% at both levels | `mutants-5` CI run, `slice-mutants-3` |
@@ -42,10 +43,10 @@ What is closed:
 
 What is open, with its reason, stands in `signoff/pending`:
 
-- The slice's first `signoff` run (`slice-signoff-1`) fails on setup slack (-9.0 ps), slew, clock slew, static IR drop, the gate-level simulations and its record, which has no row yet. Each miss has its row in `signoff/pending`.
+- The slice's first `signoff` run (`slice-signoff-1`) fails on setup slack (-9.0 ps), slew, clock slew, static IR drop and its record, which has no row yet. Each miss has its row in `signoff/pending`. Its gate-level simulations now pass from random and all-ones starts (`slice-gatesim-2`).
 - Both levels are over their planned cell counts. The cause is storage that has to hold its value, since ASAP7 has no enable flip-flop.
 - Of the ten survivors of the last two mutant draws, one now fails a better test, eight change nothing that a port can see, and one changes only the order of lanes on `ray_out`, which the interface leaves free (`runs/README.rst`, section Bench and mutants).
-- The top's clock tree, routing and GDS, `make signoff` end to end, flat timing, the top's IR drop and the RTL freeze have not been reached.
+- The top's clock tree misses setup by 59.4 ps and hold by 43.8 ps after its repair (`top-cts-3`). Its routing and GDS, `make signoff` end to end, flat timing, the top's IR drop and the RTL freeze have not been reached.
 
 ## Tools
 
