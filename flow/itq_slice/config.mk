@@ -67,8 +67,12 @@ export PRE_CTS_TCL = $(ITQ_ROOT)/flow/scripts/pre_cts.tcl
 export POST_CTS_TCL = $(ITQ_ROOT)/flow/scripts/post_cts.tcl
 export ITQ_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 0
+# Setup came out 10 ps worse at sign-off than at global route, on register file to register file paths.
+export SETUP_SLACK_MARGIN = 20
 
 # Routing
+# Repair slew to 30% under the limit. A 107-load select net in the result FIFO read 0.27 ns at placement and
+# 0.38 ns once routed, while the limit is 0.32.
+export SLEW_MARGIN = 30
 export PRE_GLOBAL_ROUTE_TCL = $(ITQ_ROOT)/flow/scripts/pre_global_route.tcl
 export SKIP_REPORT_METRICS = 1

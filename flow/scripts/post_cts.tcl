@@ -48,13 +48,26 @@ if {[llength $leaves] == 0} {
   error "post_cts: no leaf net found for the macro clock pins"
 }
 
-# Hang each macro clock pin on the nearest leaf
+# Give each register file a clock buffer of its own beside the nearest leaf buffer
+# Its two clock pins load 50 fF, so hung on a leaf that the tree sized for flops they took that leaf's flops to
+# 92 ps of slew. The new buffer shares the leaf buffer's input, so the register file keeps the flops' latency.
+set macro_pins [dict create]
 foreach {inst_name pin_name} $::itq_macro_clock_pins {
+  dict lappend macro_pins $inst_name $pin_name
+}
+set buffer_index 0
+dict for {inst_name pin_names} $macro_pins {
+  set clock_buffer [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
   set inst [$block findInst $inst_name]
-  set iterm [$inst findITerm $pin_name]
-  set pin_box [$iterm getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set pin_x 0
+  set pin_y 0
+  foreach pin_name $pin_names {
+    set pin_box [[$inst findITerm $pin_name] getBBox]
+    incr pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 / [llength $pin_names]}]
+    incr pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 / [llength $pin_names]}]
+  }
+
+  # Find the nearest leaf buffer
   set best ""
   set best_distance 0
   foreach net $leaves {
@@ -65,14 +78,34 @@ foreach {inst_name pin_name} $::itq_macro_clock_pins {
       set location [[$driver_iterm getInst] getLocation]
       set distance [expr {abs([lindex $location 0] - $pin_x) + abs([lindex $location 1] - $pin_y)}]
       if {$best eq "" || $distance < $best_distance} {
-        set best $net
+        set best [$driver_iterm getInst]
         set best_distance $distance
       }
     }
   }
-  $iterm connect $best
-  puts "post_cts: $inst_name/$pin_name on [$best getName], [expr {$best_distance / 1000.0}] um from its driver"
+  set feed [[$best findITerm A] getNet]
+
+  # Place the buffer at the edge the pins are on, and let legalization move it out of the halo
+  set macro_box [$inst getBBox]
+  if {$pin_x > ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set buffer_x [$macro_box xMax]
+  } else {
+    set buffer_x [expr {[$macro_box xMin] - [$clock_buffer getWidth]}]
+  }
+  set buffer [odb::dbInst_create $block $clock_buffer clkbuf_regfile_$buffer_index]
+  set buffer_net [odb::dbNet_create $block clknet_regfile_$buffer_index]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $buffer_net
+  foreach pin_name $pin_names {
+    [$inst findITerm $pin_name] connect $buffer_net
+  }
+  $buffer setLocation $buffer_x [expr {$pin_y - [$clock_buffer getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  puts "post_cts: $inst_name/{$pin_names} on [$buffer getName], fed like [$best getName] at [expr {$best_distance / 1000.0}] um"
+  incr buffer_index
 }
+global_connect
 
 # Time the built tree with the port budgets that follow it
 set ::clock_tree_built 1
