@@ -64,7 +64,9 @@ export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW)/pins.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
-export MAX_ROUTING_LAYER = M7
+# The range ends at M8 so that the global router leaves M7 open over the slices, and M8 gives the strip and the
+# slices a second horizontal layer above M6 (the hook before global routing).
+export MAX_ROUTING_LAYER = M8
 
 # Placement
 # Scan
@@ -94,4 +96,8 @@ export ITQ_SDC = $(SDC_FILE)
 export SETUP_SLACK_MARGIN = 0
 
 # Routing
+# Global routing derates the layers by 15% in place of the platform's 25 to 32%, as in the slice. With the
+# platform's derating, the top's first global route had not removed its overflow after 13 extra iterations
+# (top-grt-1).
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_ROOT)/flow/scripts/pre_global_route.tcl
 export SKIP_REPORT_METRICS = 1

@@ -30,7 +30,7 @@
 # that the box stands under, in the strip's top rows
 proc itq_fence_list {} {
   return {
-    {directory_fence 130.0 {directory/*} {directory/input_stage/port_*} 0}
+    {directory_fence 150.0 {directory/*} {directory/input_stage/port_*} 0}
     {response_fence 40.0
       {desc_arbiter/g_beat* desc_arbiter/beat_* desc_arbiter/bus_desc_* desc_arbiter/bus_gate*
        desc_arbiter/send_high* desc_arbiter/second_beat* desc_arbiter/owners/*}
@@ -246,16 +246,38 @@ proc itq_fence_pull {block strip_left strip_right strip_low strip_high band_low 
       }
     }
 
-    # Spread the cells evenly over the box by rank
-    set rank 0
-    foreach entry $by_x {
-      dict set new_x [lindex $entry 1] [expr {$box_low_x + ($rank + 0.5) * ($box_high_x - $box_low_x) / $count}]
-      incr rank
-    }
-    set rank 0
-    foreach entry $by_y {
-      dict set new_y [lindex $entry 1] [expr {$box_low_y + ($rank + 0.5) * ($box_high_y - $box_low_y) / $count}]
-      incr rank
+    # Spread the cells evenly over the box, in columns by rank
+    # Ranked on x and y alone, cells that the placer had packed into one corner stayed packed: the directory's
+    # box read 41% on average and up to 100% in 20 by 5 um bins at its top edge, where global routing then
+    # overflowed (top-cts-3, probed at 15% derating). Columns of equal count, each spread by rank in y and x,
+    # give every part of the box the same density and keep the cells' order in both directions. The directory's
+    # box is also 150 um wide in place of 130, for 36% of its area at placement in place of 41%.
+    set column_width [expr {round(4.32 * $dbu)}]
+    set columns [expr {max(1, int(($box_high_x - $box_low_x) / $column_width))}]
+    set column_width [expr {double($box_high_x - $box_low_x) / $columns}]
+    set first 0
+    for {set column 0} {$column < $columns} {incr column} {
+      set last [expr {int(round(double($count) * ($column + 1) / $columns)) - 1}]
+      set column_members [lrange $by_x $first $last]
+      set column_count [llength $column_members]
+      set column_low [expr {$box_low_x + $column * $column_width}]
+      set rank 0
+      foreach entry $column_members {
+        dict set new_x [lindex $entry 1] [expr {$column_low + ($rank + 0.5) * $column_width / $column_count}]
+        incr rank
+      }
+      set column_by_y {}
+      foreach entry $column_members {
+        set inst [lindex $entry 1]
+        set box [$inst getBBox]
+        lappend column_by_y [list [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+      }
+      set rank 0
+      foreach entry [lsort -integer -index 0 $column_by_y] {
+        dict set new_y [lindex $entry 1] [expr {$box_low_y + ($rank + 0.5) * ($box_high_y - $box_low_y) / $column_count}]
+        incr rank
+      }
+      set first [expr {$last + 1}]
     }
     foreach inst $members {
       set box [$inst getBBox]
@@ -443,4 +465,103 @@ proc itq_center_reset_syncs {block} {
     remove_buffers {*}$buffers
   }
   puts "itq_top: removed [llength $buffers] buffers from the reset nets"
+}
+
+# Move the cells that the placer left outside the strip into it, beside their neighbours in the strip
+# The global placer set a top-level inverter between a register in the hit merge and the register
+# block's hit counters at the die's south edge, 250 um below both, behind a chain of its own repair
+# buffers, and the repair then strung more buffers down a channel and back: -170.1 ps on 32 counter bits
+# (top-place-21). A stray is a cell outside the strip rows none of whose nets reaches a port or a slice.
+# The placer's repair buffers among them are removed, and each other stray moves to the median of its
+# neighbours in the strip, in passes, so that a chain of strays follows its ends.
+proc itq_pull_strays {block strip_low strip_high} {
+  set dbu [$block getDbUnitsPerMicron]
+  set low [expr {round($strip_low * $dbu)}]
+  set high [expr {round($strip_high * $dbu)}]
+  set strays [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst isFixed] || [$master getType] ne "CORE"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {$y >= $low && $y + [$master getHeight] <= $high} {
+      continue
+    }
+    set free 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[llength [$net getBTerms]] > 0} {
+        set free 0
+      }
+      foreach other [$net getITerms] {
+        if {[[[$other getInst] getMaster] isBlock]} {
+          set free 0
+        }
+      }
+    }
+    if {$free} {
+      dict set strays [$inst getName] 1
+    }
+  }
+  set buffers {}
+  dict for {name flag} $strays {
+    if {[string match place* $name] && [string match BUF* [[[$block findInst $name] getMaster] getName]]} {
+      lappend buffers $name
+    }
+  }
+  if {[llength $buffers] > 0} {
+    remove_buffers {*}$buffers
+    foreach name $buffers {
+      dict unset strays $name
+    }
+  }
+  set moved 0
+  for {set pass 0} {$pass < 8 && [dict size $strays] > 0} {incr pass} {
+    set placed {}
+    dict for {name flag} $strays {
+      set inst [$block findInst $name]
+      set xs {}
+      set ys {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {$neighbour eq $inst || [dict exists $strays [$neighbour getName]]} {
+            continue
+          }
+          lassign [$neighbour getLocation] other_x other_y
+          if {$other_y >= $low && $other_y <= $high} {
+            lappend xs $other_x
+            lappend ys $other_y
+          }
+        }
+      }
+      if {[llength $xs] == 0} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set xs [lsort -integer $xs]
+      set ys [lsort -integer $ys]
+      $inst setLocation [lindex $xs [expr {[llength $xs] / 2}]] [lindex $ys [expr {[llength $ys] / 2}]]
+      puts [format "itq_top: moved stray %s from (%.1f, %.1f) um into the strip" $name \
+        [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+      lappend placed $name
+      incr moved
+    }
+    foreach name $placed {
+      dict unset strays $name
+    }
+    if {[llength $placed] == 0} {
+      break
+    }
+  }
+  puts "itq_top: removed [llength $buffers] stray repair buffers, moved $moved stray cells into the strip,\
+ [dict size $strays] left"
 }

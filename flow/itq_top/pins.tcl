@@ -67,7 +67,8 @@ proc itq_place_edge {pins edge layers low high} {
     } else {
       set pin_size [list 0.5 $size]
     }
-    place_pin -pin_name [lindex $pins $index] -layer $layer -location $location -pin_size $pin_size
+    place_pin -pin_name [lindex $pins $index] -layer $layer -location $location -pin_size $pin_size \
+      -force_to_die_boundary
   }
   puts "itq_top: $count pins on the $edge edge, [join $layers /], $low to $high um"
 }

@@ -17,6 +17,7 @@ itq_fence_pull $block $core_margin [expr {$die_width - $core_margin}] [expr {$st
 itq_pull_pin_registers $block {pair_data* pair_valid desc_rsp_data* desc_rsp_valid desc_req_ready} $band_low $band_high
 itq_pull_output_buffers $block {desc_req_* desc_rsp_ready} $band_low
 itq_center_reset_syncs $block
+itq_pull_strays $block $strip_low $strip_high
 
 # Swap in scan flip-flops and stitch the chains by the final locations
 # Stitched before the moves, the chains crossed the fences, and a scan input ran 90 ps short (top-place-18).

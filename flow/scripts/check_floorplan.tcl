@@ -209,7 +209,10 @@ if {$level eq "itq_slice"} {
   puts "Checked the sides of [llength [$block getBTerms]] pins"
 
   # Layers
-  expect {$top_layer eq "M7"} "routing stops at M7 ($top_layer)"
+  # The range ends at M8, so that the global router leaves M7 open over the slices and the strip and the slices
+  # get a second horizontal layer. The hook before global routing gives M8 its parasitics.
+  expect {$top_layer eq "M8" && [string match *pre_global_route.tcl [setting PRE_GLOBAL_ROUTE_TCL]]} \
+    "routing range ends at M8, with M8's parasitics set by the global route hook ($top_layer)"
   expect {$highest_supply eq "M9"} "supply mesh reaches M9 ($highest_supply)"
 
   # Scan ports

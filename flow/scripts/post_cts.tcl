@@ -85,13 +85,24 @@ dict for {inst_name pin_names} $macro_pins {
   }
   set feed [[$best findITerm A] getNet]
 
-  # Place the buffer at the edge the pins are on, and let legalization move it out of the halo
+  # Place the buffer on the pin side, centred under the first M5 strap pair at least 3 um outside the macro
+  # Set at the macro's edge, legalization left it at the end of a rail cut by the halo, about 2 um of M1 from
+  # the nearest strap, and it was the slice's worst IR point at 0.54% (slice-route-2). Under a strap pair it
+  # draws its current through the stacked vias. The top has no register files, and skips this loop.
   set macro_box [$inst getBBox]
+  set core_x [[$block getCoreArea] xMin]
+  set strap_pitch [ord::microns_to_dbu 2.7]
+  set strap_centre [ord::microns_to_dbu [expr {0.300 + 0.156}]]
+  set clearance [ord::microns_to_dbu 3.0]
+  set half_width [expr {[$clock_buffer getWidth] / 2}]
   if {$pin_x > ([$macro_box xMin] + [$macro_box xMax]) / 2} {
-    set buffer_x [$macro_box xMax]
+    set target [expr {[$macro_box xMax] + $clearance}]
+    set strap_x [expr {$core_x + $strap_centre + int(ceil(double($target - $core_x - $strap_centre) / $strap_pitch)) * $strap_pitch}]
   } else {
-    set buffer_x [expr {[$macro_box xMin] - [$clock_buffer getWidth]}]
+    set target [expr {[$macro_box xMin] - $clearance}]
+    set strap_x [expr {$core_x + $strap_centre + int(floor(double($target - $core_x - $strap_centre) / $strap_pitch)) * $strap_pitch}]
   }
+  set buffer_x [expr {$strap_x - $half_width}]
   set buffer [odb::dbInst_create $block $clock_buffer clkbuf_regfile_$buffer_index]
   set buffer_net [odb::dbNet_create $block clknet_regfile_$buffer_index]
   $buffer_net setSigType CLOCK
