@@ -38,7 +38,7 @@ input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
 # Slice master
-# Its views come from the placed slice, one Liberty file per corner.
+# Its views come from the routed slice, one Liberty file per corner, each written in a session of its own.
 [[macro]]
 name = "itq_slice"
 lef = "build/itq_slice/views/itq_slice.lef"
