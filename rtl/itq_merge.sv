@@ -123,20 +123,14 @@ module itq_merge #(
     end
   end
 
-  // Load the output word through a clock gate, so that out_ready drives one enable and not a multiplexer on every bit
-  logic out_clk;
-
-  itq_clock_gate out_gate (
-    .clk          (clk),
-    .enable       (load),
-    .test_enable  (scan_en),
-    .reset_active (reset),
-    .gated_clk    (out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
-    out_data <= grant_data;
-    out_index <= grant_index;
+  // Load the output word through enable multiplexers. A clock gate here stands at the root of its own
+  // branch of the top's tree, clocked far ahead of the registers' mean arrival to which the ready port's
+  // budget refers, and its enable from out_ready failed setup by 99 ps after the top's clock tree in top-cts-4.
+  always_ff @(posedge clk) begin
+    if (load) begin
+      out_data <= grant_data;
+      out_index <= grant_index;
+    end
   end
 
 endmodule

@@ -2,7 +2,7 @@
 
 The instance traversal queue sits between the upper-tree and lower-tree traversal units of a GPU ray-tracing core. It bins ray and instance pairs per instance, transforms each batch into the instance's object space with FP32 fused multiply-add pipelines, sends the rays to the lower-tree units, and merges their results into each ray's closest hit. It is built in ASAP7 as a top level (`itq_top`) with eight copies of one hardened slice (`itq_slice`), to be signed off at 870 MHz and taken to 900 MHz by timing ECO.
 
-The design is not signed off. The full RTL passes its testbench at both levels. The slice is routed to GDS and has had its first whole `signoff` run. The top is placed on its floorplan, on the views of the routed slice, meets its placed timing target, and has its clock tree; it is not routed yet.
+The design is not signed off. The full RTL passes its testbench at both levels. The slice is routed to GDS and has had its second whole `signoff` run. The top is placed on its floorplan, on the views of the routed slice, and has its clock tree; its first global route reached no overflow but was stopped before its database was written.
 
 ![Routed slice](runs/itq_slice_route.png) ![Placed top](runs/itq_top_place.png)
 
@@ -12,23 +12,26 @@ Each figure names the run that made it, as recorded in `runs/README.rst`. Timing
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Slice timing, routed | no negative slack at 1.149 ns | setup -9.0 ps, TNS -45.0 ps (miss, estimate: an SRAM write-data path); hold +8.7 ps at FF | `slice-route-1` |
-| Slice routing | no router marker, no antenna violation | 0 and 0 | `slice-route-1` |
+| Slice timing, routed | no negative slack at 1.149 ns | setup -12.7 ps at 9 of 21,410 endpoints (miss, estimate: SRAM read data to the final-hit FIFO); hold +11.7 ps | `slice-signoff-2` |
+| Slice routing and DRC | no router marker, no antenna violation, DRC clean | pass | `slice-signoff-2` |
+| Slice power | stated in the sign-off configuration | 74.3 mW (estimate) | `slice-signoff-2` |
 | Slice timing, placed with scan | WNS no worse than -57 ps | -62.5 ps (miss by 5.5 ps), +0.8 ps after the tree | `slice-place-5`, `slice-cts-3` |
-| Top timing, placed with scan | WNS no worse than -57 ps | -47.9 ps, TNS -1,063 ps | `top-place-20` |
-| Top timing after the clock tree | no negative slack | setup -59.4 ps, TNS -156 ps; hold -43.8 ps, TNS -584 ps (miss) | `top-cts-3` |
+| Top timing, placed with scan | WNS no worse than -57 ps | -63.9 ps, TNS -912 ps (miss) | `top-place-23` |
+| Top timing after the clock tree | no negative slack | setup -98.9 ps, TNS -1,196 ps (miss: a merge's output clock gate from `hit_ready`, since replaced by enable multiplexers); hold +15.0 ps | `top-cts-4` |
+| Top global route | no overflow | 0 after extra iterations, M2 to M8 | `top-grt-2` |
+| Top clock skew and insertion | port registers within 60 ps of the mean, slices within 30 ps | 12,261 flip-flops at 843.7 to 1,016.6 ps; port registers -67.6 to +65.7 ps (miss); six of eight slices 56.8 to 95.8 ps early (miss) | `top-cts-4` |
 | Sustained pairs per thousand cycles | at least 850 | 888 | `bench-2`, `+test=workload` |
 | Last result to final hit | at most 10 cycles | 8 | `bench-2`, `+test=latency` |
 | Line and branch coverage | at least 90% | 100% and 100% at both levels | `mutants-5` CI run, `slice-mutants-3` |
 | Mutants caught, top draw | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20 | `mutants-5` |
 | Mutants caught, slice draw | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | `slice-mutants-3` |
-| Cells per slice | 27,000 planned | 61,550 (miss) | `slice-synth-2` |
+| Cells per slice | 27,000 planned | 60,695 routed (miss) | `slice-signoff-2` |
 | Cells of the top's own | 18,000 required, 36,000 at most in the plan | 41,382 (miss) | `top-synth-4` |
-| SLVT share of cells | at most 28%, 15% in the base database | 0% at both levels | `slice-route-1`, `top-place-20` |
+| SLVT share of cells | at most 28%, 15% in the base database | 0% at both levels | `top-cts-4` targets run |
 | Slice utilization at the start | 54% | 54.2% | `slice-place-4` |
 | L outline, notch of the bounding box | 40% of W, 45% of H | 40.0% and 45.0% of 533.09 x 530.01 um | `top-place-3` |
 | Channels between slices | at most 12 um | 11.664 um | `top-place-3` |
-| Static IR drop, slice / top | 0.5% / 2.5% | VDD 0.77%, VSS 0.97% (miss) / not run | `slice-signoff-1` |
+| Static IR drop, slice / top | 0.5% / 2.5% | 0.547% and 0.579% (miss, at the register files' clock buffers) / not run | `slice-signoff-2` |
 
 Figures that involve an SRAM path rest on the kit's typical-only SRAM model and are estimates.
 
@@ -43,10 +46,10 @@ What is closed:
 
 What is open, with its reason, stands in `signoff/pending`:
 
-- The slice's first `signoff` run (`slice-signoff-1`) fails on setup slack (-9.0 ps), slew, clock slew, static IR drop and its record, which has no row yet. Each miss has its row in `signoff/pending`. Its gate-level simulations now pass from random and all-ones starts (`slice-gatesim-2`).
+- The slice's second `signoff` run (`slice-signoff-2`) passes 25 checks, among them slew, clock slew, DRC, routing and all 22 gate-level simulations, and fails on setup slack (-12.7 ps), static IR drop (0.547% and 0.579%) and its record. Each miss has its row in `signoff/pending`.
 - Both levels are over their planned cell counts. The cause is storage that has to hold its value, since ASAP7 has no enable flip-flop.
 - Of the ten survivors of the last two mutant draws, one now fails a better test, eight change nothing that a port can see, and one changes only the order of lanes on `ray_out`, which the interface leaves free (`runs/README.rst`, section Bench and mutants).
-- The top's clock tree misses setup by 59.4 ps and hold by 43.8 ps after its repair (`top-cts-3`). Its routing and GDS, `make signoff` end to end, flat timing, the top's IR drop and the RTL freeze have not been reached.
+- The top's clock tree missed setup by 98.9 ps after its repair (`top-cts-4`), on a merge's output clock gate, and both merges now load their output word through enable multiplexers. Its skew targets at port registers and slices are missed. Its routing and GDS, `make signoff` end to end, flat timing, the top's IR drop and the RTL freeze have not been reached.
 
 ## Tools
 
