@@ -294,10 +294,13 @@ flip-flop, because ASAP7 has no enable flip-flop.
 Once the tree is built, a gate is clocked ahead of its flip-flops by the
 delay of the tree below it (about 150 ps in the slice), and its enable needs
 about 90 ps of setup. A slice port's ready input therefore drives the
-enable multiplexers of its output word, never a gate. At the top, where the
-ready inputs arrive earlier, the output words of the two merges and the
-response buffer of the descriptor arbiter are gated, and their enables are
-checked again after the top's clock tree.
+enable multiplexers of its output word, never a gate. At the top,
+``ray_out_ready``, ``hit_ready`` and ``desc_req_ready`` each load only the
+output register of a skid buffer beside their pins. The merges and the
+request arbiter behind them see a registered ready, and the merges load
+their output words through enable multiplexers. The response buffer of the
+descriptor arbiter is gated, and its enable is checked again after the
+top's clock tree.
 
 Scan is full. Each slice has four chains on ``clk``
 (``scan_in[3:0]``, ``scan_out[3:0]``, ``scan_en``). The top has four chains

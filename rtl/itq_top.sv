@@ -242,6 +242,10 @@ module itq_top (
   logic [2:0]            ray_merge_index;
   logic [126:0]          hit_merge_data;
   logic [2:0]            hit_merge_index;
+  logic                  ray_merge_valid;
+  logic                  ray_merge_ready;
+  logic                  hit_merge_valid;
+  logic                  hit_merge_ready;
 
   itq_merge #(
     .N     (SLICES),
@@ -252,14 +256,28 @@ module itq_top (
     .in_valid  (slice_ray_valid),
     .in_data   (slice_ray_data),
     .in_ready  (slice_ray_ready),
-    .out_valid (ray_out_valid),
+    .out_valid (ray_merge_valid),
     .out_data  (ray_merge_data),
     .out_index (ray_merge_index),
-    .out_ready (ray_out_ready),
+    .out_ready (ray_merge_ready),
     .scan_en   (scan_en)
   );
 
-  assign ray_out_data = {ray_merge_index, ray_merge_data};
+  // Take each ready port into a skid buffer beside its pins
+  // A ready port that reached the merge's enables failed setup by 244 ps after placement (top-place-24), so
+  // each ready now loads only the skid buffer's output register and the merge sees a registered ready.
+  itq_skid_buffer #(
+    .WIDTH (292)
+  ) ray_port (
+    .clk       (clk),
+    .reset     (reset),
+    .in_valid  (ray_merge_valid),
+    .in_ready  (ray_merge_ready),
+    .in_data   ({ray_merge_index, ray_merge_data}),
+    .out_valid (ray_out_valid),
+    .out_ready (ray_out_ready),
+    .out_data  (ray_out_data)
+  );
 
   itq_merge #(
     .N     (SLICES),
@@ -270,15 +288,27 @@ module itq_top (
     .in_valid  (slice_fhit_valid),
     .in_data   (slice_fhit_data),
     .in_ready  (slice_fhit_ready),
-    .out_valid (hit_valid),
+    .out_valid (hit_merge_valid),
     .out_data  (hit_merge_data),
     .out_index (hit_merge_index),
-    .out_ready (hit_ready),
+    .out_ready (hit_merge_ready),
     .scan_en   (scan_en)
   );
 
   // Put the slice number back into the ray ID
-  assign hit_data = {hit_merge_data[126:119], hit_merge_index, hit_merge_data[118:0]};
+  itq_skid_buffer #(
+    .WIDTH (130)
+  ) hit_port (
+    .clk       (clk),
+    .reset     (reset),
+    .in_valid  (hit_merge_valid),
+    .in_ready  (hit_merge_ready),
+    .in_data   ({hit_merge_data[126:119], hit_merge_index, hit_merge_data[118:0]}),
+    .out_valid (hit_valid),
+    .out_ready (hit_ready),
+    .out_data  (hit_data)
+  );
+
   // Count final hits a cycle late, to keep hit_ready off the counter's carry chain
   always_ff @(posedge clk) begin
     if (reset) begin
