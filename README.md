@@ -16,14 +16,14 @@ Each figure names the run that made it, as recorded in `runs/README.rst`. Timing
 | Slice routing and DRC | no router marker, no antenna violation, DRC clean | pass | `slice-signoff-2` |
 | Slice power | stated in the sign-off configuration | 74.3 mW (estimate) | `slice-signoff-2` |
 | Slice timing, placed with scan | WNS no worse than -57 ps | -62.5 ps (miss by 5.5 ps), +0.8 ps after the tree | `slice-place-5`, `slice-cts-3` |
-| Top timing, placed with scan | WNS no worse than -57 ps | -63.9 ps, TNS -912 ps (miss) | `top-place-23` |
-| Top timing after the clock tree | no negative slack | setup -98.9 ps, TNS -1,196 ps (miss: a merge's output clock gate from `hit_ready`, since replaced by enable multiplexers); hold +15.0 ps | `top-cts-4` |
+| Top timing, placed with scan | WNS no worse than -57 ps | -144.3 ps, TNS -1,988 ps with ideal clocks (miss, from the slices' final-hit outputs, whose views hold the slice's clock insertion) | `top-place-25` |
+| Top timing after the clock tree | no negative slack | setup -1.1 ps on 3 endpoints (miss); hold +13.8 ps | `top-cts-6` |
 | Top global route | no overflow | 0 after extra iterations, M2 to M8 | `top-grt-2` |
 | Top clock skew and insertion | port registers within 60 ps of the mean, slices within 30 ps | 12,261 flip-flops at 843.7 to 1,016.6 ps; port registers -67.6 to +65.7 ps (miss); six of eight slices 56.8 to 95.8 ps early (miss) | `top-cts-4` |
 | Sustained pairs per thousand cycles | at least 850 | 888 | `bench-2`, `+test=workload` |
-| Last result to final hit | at most 10 cycles | 8 | `bench-2`, `+test=latency` |
-| Line and branch coverage | at least 90% | 100% and 100% at both levels | `mutants-5` CI run, `slice-mutants-3` |
-| Mutants caught, top draw | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20 | `mutants-5` |
+| Last result to final hit | at most 10 cycles | 9 | `mutants-7`, `+test=latency` |
+| Line and branch coverage | at least 90% | 100% and 100% at both levels | `mutants-7`, `slice-mutants-3` |
+| Mutants caught, top draw | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20 | `mutants-7` |
 | Mutants caught, slice draw | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | `slice-mutants-3` |
 | Cells per slice | 27,000 planned | 60,695 routed (miss) | `slice-signoff-2` |
 | Cells of the top's own | 18,000 required, 36,000 at most in the plan | 41,382 (miss) | `top-synth-4` |
@@ -49,7 +49,7 @@ What is open, with its reason, stands in `signoff/pending`:
 - The slice's second `signoff` run (`slice-signoff-2`) passes 25 checks, among them slew, clock slew, DRC, routing and all 22 gate-level simulations, and fails on setup slack (-12.7 ps), static IR drop (0.547% and 0.579%) and its record. Each miss has its row in `signoff/pending`.
 - Both levels are over their planned cell counts. The cause is storage that has to hold its value, since ASAP7 has no enable flip-flop.
 - Of the ten survivors of the last two mutant draws, one now fails a better test, eight change nothing that a port can see, and one changes only the order of lanes on `ray_out`, which the interface leaves free (`runs/README.rst`, section Bench and mutants).
-- The top's clock tree missed setup by 98.9 ps after its repair (`top-cts-4`), on a merge's output clock gate, and both merges now load their output word through enable multiplexers. Its skew targets at port registers and slices are missed. Its routing and GDS, `make signoff` end to end, flat timing, the top's IR drop and the RTL freeze have not been reached.
+- The top's ready ports `ray_out_ready` and `hit_ready` now load only skid buffers beside their pins, and its tree then missed setup by 1.1 ps on three endpoints (`top-cts-6`). Its skew targets at port registers and slices were missed in `top-cts-4` and have not been measured since. Its routing and GDS, `make signoff` end to end, flat timing, the top's IR drop and the RTL freeze have not been reached.
 
 ## Tools
 
