@@ -18,12 +18,13 @@ if {$top_level >= [[$tech findLayer M8] getRoutingLevel]} {
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47030E-01
 }
 
-# Let the top's global route end with the overflow that its iterations leave, for detailed routing to take
-# After 20 extra iterations 63 gcells still held 131 tracks of overflow, and the count had stopped falling
-# (top-grt-3). Every one lies in three columns under the grid's M7 strap pairs, whose M2-to-M7 via stacks at
-# each row block the horizontal layers where the merges' buses cross the middle of the strip. The flow calls
-# the router again after its repair, so the flag is added to every call of the top's global route.
+# Let the top's global route end after 15 extra iterations with the overflow left, for detailed routing to take
+# After 15 extra iterations 64 gcells held overflow, after 20 still 63 with 131 tracks over, and the count had
+# stopped falling (top-grt-3). Every one lies in three columns under the grid's M7 strap pairs, whose M2-to-M7
+# via stacks at each row block the horizontal layers where the merges' buses cross the middle of the strip. The
+# flow calls the router again after its repair, so the flag is added to every call of the top's global route.
 if {$::env(DESIGN_NAME) eq "itq_top" && [info commands itq_global_route_base] eq ""} {
+  set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 15 -congestion_report_iter_step 5 -verbose"
   rename global_route itq_global_route_base
   proc global_route {args} {
     itq_global_route_base {*}$args -allow_congestion
