@@ -2,7 +2,7 @@
 
 The instance traversal queue sits between the upper-tree and lower-tree traversal units of a GPU ray-tracing core. It bins ray and instance pairs per instance, transforms each batch into the instance's object space with FP32 fused multiply-add pipelines, sends the rays to the lower-tree units, and merges their results into each ray's closest hit. It is built in ASAP7 as a top level (`itq_top`) with eight copies of one hardened slice (`itq_slice`), to be signed off at 870 MHz and taken to 900 MHz by timing ECO.
 
-The design is not signed off. The full RTL passes its testbench at both levels. The slice is routed to GDS and has had its second whole `signoff` run. The top is placed on its floorplan, on the views of the routed slice, and has its clock tree; its first global route reached no overflow but was stopped before its database was written.
+The design is not signed off. The full RTL passes its testbench at both levels. The slice is routed to GDS and has had its second whole `signoff` run. The top is placed on its floorplan, on the views of the routed slice, and has its clock tree, with its ready ports in skid buffers; its global route leaves overflow under three of the grid's M7 strap pairs, and it is not routed in detail yet.
 
 ![Routed slice](runs/itq_slice_route.png) ![Placed top](runs/itq_top_place.png)
 
@@ -18,7 +18,7 @@ Each figure names the run that made it, as recorded in `runs/README.rst`. Timing
 | Slice timing, placed with scan | WNS no worse than -57 ps | -62.5 ps (miss by 5.5 ps), +0.8 ps after the tree | `slice-place-5`, `slice-cts-3` |
 | Top timing, placed with scan | WNS no worse than -57 ps | -144.3 ps, TNS -1,988 ps with ideal clocks (miss, from the slices' final-hit outputs, whose views hold the slice's clock insertion) | `top-place-25` |
 | Top timing after the clock tree | no negative slack | setup -1.1 ps on 3 endpoints (miss); hold +13.8 ps | `top-cts-6` |
-| Top global route | no overflow | 0 after extra iterations, M2 to M8 | `top-grt-2` |
+| Top global route | no overflow | 131 tracks in 63 gcells after 20 extra iterations (miss) | `top-grt-3` |
 | Top clock skew and insertion | port registers within 60 ps of the mean, slices within 30 ps | 12,261 flip-flops at 843.7 to 1,016.6 ps; port registers -67.6 to +65.7 ps (miss); six of eight slices 56.8 to 95.8 ps early (miss) | `top-cts-4` |
 | Sustained pairs per thousand cycles | at least 850 | 888 | `bench-2`, `+test=workload` |
 | Last result to final hit | at most 10 cycles | 9 | `mutants-7`, `+test=latency` |
@@ -27,7 +27,7 @@ Each figure names the run that made it, as recorded in `runs/README.rst`. Timing
 | Mutants caught, slice draw | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | `slice-mutants-3` |
 | Cells per slice | 27,000 planned | 60,695 routed (miss) | `slice-signoff-2` |
 | Cells of the top's own | 18,000 required, 36,000 at most in the plan | 41,382 (miss) | `top-synth-4` |
-| SLVT share of cells | at most 28%, 15% in the base database | 0% at both levels | `top-cts-4` targets run |
+| SLVT share of cells | at most 28%, 15% in the base database | 0% at both levels | `top-cts-6` targets run |
 | Slice utilization at the start | 54% | 54.2% | `slice-place-4` |
 | L outline, notch of the bounding box | 40% of W, 45% of H | 40.0% and 45.0% of 533.09 x 530.01 um | `top-place-3` |
 | Channels between slices | at most 12 um | 11.664 um | `top-place-3` |
@@ -46,10 +46,10 @@ What is closed:
 
 What is open, with its reason, stands in `signoff/pending`:
 
-- The slice's second `signoff` run (`slice-signoff-2`) passes 25 checks, among them slew, clock slew, DRC, routing and all 22 gate-level simulations, and fails on setup slack (-12.7 ps), static IR drop (0.547% and 0.579%) and its record. Each miss has its row in `signoff/pending`.
+- The slice's `signoff` run (`slice-signoff-2`, repeated as `slice-signoff-3` on a rebuild from an empty build folder) passes 25 checks, among them slew, clock slew, DRC, routing and all 22 gate-level simulations, and fails on setup slack (-12.7 ps), static IR drop (0.547% and 0.579%) and its record. Each miss has its row in `signoff/pending`.
 - Both levels are over their planned cell counts. The cause is storage that has to hold its value, since ASAP7 has no enable flip-flop.
 - Of the ten survivors of the last two mutant draws, one now fails a better test, eight change nothing that a port can see, and one changes only the order of lanes on `ray_out`, which the interface leaves free (`runs/README.rst`, section Bench and mutants).
-- The top's ready ports `ray_out_ready` and `hit_ready` now load only skid buffers beside their pins, and its tree then missed setup by 1.1 ps on three endpoints (`top-cts-6`). Its skew targets at port registers and slices were missed in `top-cts-4` and have not been measured since. Its routing and GDS, `make signoff` end to end, flat timing, the top's IR drop and the RTL freeze have not been reached.
+- The top's ready ports `ray_out_ready` and `hit_ready` now load only skid buffers beside their pins, and its tree then missed setup by 1.1 ps on three endpoints (`top-cts-6`). Its port registers spread 90.1 ps against 60 ps and six of eight slices are clocked 34 to 89 ps early against 30 ps (`top-cts-6`). Its global route ends with overflow under three M7 strap pairs of its grid (`top-grt-3`), which detailed routing is left to take. Its detailed routing and GDS, its `signoff` run, `make signoff` end to end, flat timing, the top's IR drop and the RTL freeze have not been reached.
 
 ## Tools
 
