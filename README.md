@@ -2,7 +2,7 @@
 
 The instance traversal queue sits between the upper-tree and lower-tree traversal units of a GPU ray-tracing core. It bins ray and instance pairs per instance, transforms each batch into the instance's object space with FP32 fused multiply-add pipelines, sends the rays to the lower-tree units, and merges their results into each ray's closest hit. It is built in ASAP7 as a top level (`itq_top`) with eight copies of one hardened slice (`itq_slice`), to be signed off at 870 MHz and taken to 900 MHz by timing ECO.
 
-The design is not signed off. The full RTL passes its testbench at both levels. The slice is routed to GDS and has had its second whole `signoff` run. The top is placed on its floorplan, on the views of the routed slice, and has its clock tree, with its ready ports in skid buffers; its global route leaves overflow under three of the grid's M7 strap pairs, and it is not routed in detail yet.
+The design is not signed off. The full RTL passes its testbench at both levels. The slice is routed to GDS and has had its second whole `signoff` run. The top is placed on its floorplan, on the views of the routed slice, and has its clock tree, with its ready ports in skid buffers; its global route reaches no overflow, but its repair was stopped with hold unmet, and it is not routed in detail yet.
 
 ![Routed slice](runs/itq_slice_route.png) ![Placed top](runs/itq_top_place.png)
 
@@ -18,7 +18,7 @@ Each figure names the run that made it, as recorded in `runs/README.rst`. Timing
 | Slice timing, placed with scan | WNS no worse than -57 ps | -62.5 ps (miss by 5.5 ps), +0.8 ps after the tree | `slice-place-5`, `slice-cts-3` |
 | Top timing, placed with scan | WNS no worse than -57 ps | -144.3 ps, TNS -1,988 ps with ideal clocks (miss, from the slices' final-hit outputs, whose views hold the slice's clock insertion) | `top-place-25` |
 | Top timing after the clock tree | no negative slack | setup -1.1 ps on 3 endpoints (miss); hold +13.8 ps | `top-cts-6` |
-| Top global route | no overflow | 131 tracks in 63 gcells after 20 extra iterations (miss) | `top-grt-3` |
+| Top global route | no overflow | 0, after the router gave up the spacing rule of two clock nets; hold -35.9 ps in its repair when stopped (miss) | `top-grt-4` |
 | Top clock skew and insertion | port registers within 60 ps of the mean, slices within 30 ps | 12,261 flip-flops at 843.7 to 1,016.6 ps; port registers -67.6 to +65.7 ps (miss); six of eight slices 56.8 to 95.8 ps early (miss) | `top-cts-4` |
 | Sustained pairs per thousand cycles | at least 850 | 888 | `bench-2`, `+test=workload` |
 | Last result to final hit | at most 10 cycles | 9 | `mutants-7`, `+test=latency` |
@@ -49,7 +49,7 @@ What is open, with its reason, stands in `signoff/pending`:
 - The slice's `signoff` run (`slice-signoff-2`, repeated as `slice-signoff-3` on a rebuild from an empty build folder) passes 25 checks, among them slew, clock slew, DRC, routing and all 22 gate-level simulations, and fails on setup slack (-12.7 ps), static IR drop (0.547% and 0.579%) and its record. Each miss has its row in `signoff/pending`.
 - Both levels are over their planned cell counts. The cause is storage that has to hold its value, since ASAP7 has no enable flip-flop.
 - Of the ten survivors of the last two mutant draws, one now fails a better test, eight change nothing that a port can see, and one changes only the order of lanes on `ray_out`, which the interface leaves free (`runs/README.rst`, section Bench and mutants).
-- The top's ready ports `ray_out_ready` and `hit_ready` now load only skid buffers beside their pins, and its tree then missed setup by 1.1 ps on three endpoints (`top-cts-6`). Its port registers spread 90.1 ps against 60 ps and six of eight slices are clocked 34 to 89 ps early against 30 ps (`top-cts-6`). Its global route ends with overflow under three M7 strap pairs of its grid (`top-grt-3`), which detailed routing is left to take. Its detailed routing and GDS, its `signoff` run, `make signoff` end to end, flat timing, the top's IR drop and the RTL freeze have not been reached.
+- The top's ready ports `ray_out_ready` and `hit_ready` now load only skid buffers beside their pins, and its tree then missed setup by 1.1 ps on three endpoints (`top-cts-6`). Its port registers spread 90.1 ps against 60 ps and six of eight slices are clocked 34 to 89 ps early against 30 ps (`top-cts-6`). Its global route reaches no overflow once the router gives up the spacing rule of two of the ray merge's clock nets, and its repair then met setup (+0.1 ps) but left hold at -35.9 ps on one scan input when it was stopped (`top-grt-4`). Its detailed routing and GDS, its `signoff` run, `make signoff` end to end, flat timing, the top's IR drop and the RTL freeze have not been reached.
 
 ## Tools
 
