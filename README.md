@@ -18,7 +18,7 @@ Each figure names the run that made it, as recorded in `runs/README.rst`. Timing
 | Slice timing, placed with scan | WNS no worse than -57 ps | -62.5 ps (miss by 5.5 ps), +0.8 ps after the tree | `slice-place-5`, `slice-cts-3` |
 | Top timing, placed with scan | WNS no worse than -57 ps | -144.3 ps, TNS -1,988 ps with ideal clocks (miss, from the slices' final-hit outputs, whose views hold the slice's clock insertion) | `top-place-25` |
 | Top timing after the clock tree | no negative slack | setup -1.1 ps on 3 endpoints (miss); hold +13.8 ps | `top-cts-6` |
-| Top global route | no overflow | 0, after the router gave up the spacing rule of two clock nets; hold -35.9 ps in its repair when stopped (miss) | `top-grt-4` |
+| Top global route | no overflow | 0, after the router gave up the spacing rule of two clock nets; hold -35.9 ps in its repair, which stopped converging (miss) | `top-grt-4` |
 | Top clock skew and insertion | port registers within 60 ps of the mean, slices within 30 ps | 12,261 flip-flops at 843.7 to 1,016.6 ps; port registers -67.6 to +65.7 ps (miss); six of eight slices 56.8 to 95.8 ps early (miss) | `top-cts-4` |
 | Sustained pairs per thousand cycles | at least 850 | 888 | `bench-2`, `+test=workload` |
 | Last result to final hit | at most 10 cycles | 9 | `mutants-7`, `+test=latency` |
