@@ -23,11 +23,19 @@ if {$top_level >= [[$tech findLayer M8] getRoutingLevel]} {
 # stopped falling (top-grt-3). Every one lies in three columns under the grid's M7 strap pairs, whose M2-to-M7
 # via stacks at each row block the horizontal layers where the merges' buses cross the middle of the strip. The
 # flow calls the router again after its repair, so the flag is added to every call of the top's global route.
+# The flow's antenna repair sets the router's congestion flag again from its own arguments, and without the flag
+# the router reports no routes while overflow is left: after the incremental routes had left two gcells one
+# track over, the last parasitics estimate failed (EST-0005) and no database was written (top-grt-7). The kit
+# has no antenna diode, so the repair inserts nothing; the flag is added to its call too.
 if {$::env(DESIGN_NAME) eq "itq_top" && [info commands itq_global_route_base] eq ""} {
   set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 15 -congestion_report_iter_step 5 -verbose"
   rename global_route itq_global_route_base
   proc global_route {args} {
     itq_global_route_base {*}$args -allow_congestion
+  }
+  rename repair_antennas itq_repair_antennas_base
+  proc repair_antennas {args} {
+    itq_repair_antennas_base {*}$args -allow_congestion
   }
 }
 
