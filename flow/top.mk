@@ -15,7 +15,7 @@ TOP_ORFS = $(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory \
   DONT_USE_CELLS='$(TOP_DONT_USE)'
 
 .PHONY: top-provisional top-pins top-synth top-floorplan top-place top-report top-picture top-clean top-sources \
-  top-cts top-grt top-droute top-finish top-route
+  top-cts top-grt top-droute top-finish top-eco top-route
 
 # Write the stand-in slice views and SDC
 top-provisional: $(TOP_PROVISIONAL)/itq_slice.lef
@@ -94,11 +94,19 @@ top-droute: top-grt
 	  --run "$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" \
 	  $(TOP_STAMPS)/grt $(TOP_SETTINGS)
 
-# Write the final database, its reports and the GDS
+# Write the final database, repair its setup by Vt swaps, report it again and write the GDS
 top-finish: top-droute
 	$(TOP_STAGE) $(TOP_STAMPS)/finish --result $(TOP_RESULTS_DIR)/6_final.odb --result $(TOP_RESULTS_DIR)/6_final.gds \
-	  --run "$(TOP_ORFS) do-finish && $(TOP_ORFS) do-gds" \
-	  $(TOP_STAMPS)/droute $(TOP_SETTINGS) flow/itq_top/final_report.tcl
+	  --run "$(TOP_ORFS) do-finish && $(MAKE) -C $(TOP_ROOT) --no-print-directory top-eco && $(TOP_ORFS) do-gds" \
+	  $(TOP_STAMPS)/droute $(TOP_SETTINGS) flow/itq_top/final_report.tcl flow/scripts/eco_timing.tcl
+
+# Timing ECO on the routed top, a step of its finish stage, as on the slice
+# The swaps are chosen on the final extraction at both corners and made in the filled database, from which the
+# flow's final report writes the final database, netlist and extraction again.
+top-eco:
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_2_eco_choose ECO_STEP=choose
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_3_eco_apply ECO_STEP=apply
+	$(TOP_ORFS) do-6_report
 
 top-route: top-finish
 
