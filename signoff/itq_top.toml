@@ -4,6 +4,10 @@ include = ["signoff/itq_top.limits.toml", "signoff/itq_top_sources.toml"]
 design = "designs/itq_top.json"
 name = "itq_top-$variant"
 
+# Allow for the flat top
+# Every check reads eight slices and the top flat, so each tool gets four times its time-out.
+patience = 4
+
 # Build variant, as the flow's FLOW_VARIANT
 [vars]
 variant = "base"
