@@ -44,7 +44,7 @@ sim: sim-build
 CHECKS = build/checks
 SLICE_RESULTS = build/itq_slice/results/asap7/itq_slice/base
 TOP_RESULTS = build/itq_top/results/asap7/itq_top/base
-SIGNOFF_THREADS ?= 4
+SIGNOFF_THREADS ?= 6
 
 .PHONY: bench bench-top bench-slice mutants mutants-top mutants-slice early early-slice early-top \
   floorplan-check floorplan-check-slice floorplan-check-top scan-shift-slice scan-shift-top
@@ -134,10 +134,18 @@ ci-top:
 
 # Sign-off
 # Every level is rebuilt to GDS, the slice's views are written from its final database, and signoff
-# judges both levels in both modes. The project's own checks follow.
-.PHONY: signoff signoff-build signoff-run signoff-own
+# judges both levels in both modes, side by side with the project's own checks. The IR split adds the two
+# levels' drops once both runs have ended. Every check runs even when another fails.
+.PHONY: signoff signoff-build signoff-run signoff-slice signoff-top signoff-own \
+  own-targets own-fourstate own-scan-slice own-scan-top own-flat
 
-signoff: signoff-build signoff-run signoff-own
+signoff:
+	$(MAKE) --no-print-directory signoff-build
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j3 signoff-run signoff-own || status=1; \
+	echo "own check: targets-ir"; $(MAKE) --no-print-directory targets-ir || status=1; \
+	[ $$status -eq 0 ] || echo "signoff: a check failed"; \
+	exit $$status
 
 signoff-build:
 	$(MAKE) slice-place
@@ -146,18 +154,43 @@ signoff-build:
 	$(MAKE) top-place
 	$(MAKE) top-route
 
-# Run every check, and fail at the end if any failed
-signoff-run:
-	@status=0; \
-	for level in itq_slice itq_top; do \
-	  echo "signoff: $$level"; signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) || status=1; \
-	done; exit $$status
+# Run every check of each level
+signoff-run: signoff-slice signoff-top
 
+signoff-slice:
+	@echo "signoff: itq_slice"
+	signoff run signoff/itq_slice.toml -j $(SIGNOFF_THREADS) > build/signoff-itq_slice.log 2>&1; \
+	  status=$$?; tail -3 build/signoff-itq_slice.log; exit $$status
+
+signoff-top:
+	@echo "signoff: itq_top"
+	signoff run signoff/itq_top.toml -j $(SIGNOFF_THREADS) > build/signoff-itq_top.log 2>&1; \
+	  status=$$?; tail -3 build/signoff-itq_top.log; exit $$status
+
+# Run the project's own checks of the final databases, one after another
 signoff-own:
 	@status=0; \
-	for target in targets fourstate "scan-shift-slice SCAN_STAGE=6_final" "scan-shift-top SCAN_STAGE=6_final" flat-timing; do \
+	for target in own-targets own-fourstate own-scan-slice own-scan-top own-flat; do \
 	  echo "own check: $$target"; $(MAKE) --no-print-directory $$target || { echo "own check failed: $$target"; status=1; }; \
 	done; exit $$status
+
+own-targets:
+	@status=0; \
+	for target in targets-slvt targets-utilization targets-channels targets-clock; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; exit $$status
+
+own-fourstate:
+	$(MAKE) --no-print-directory fourstate
+
+own-scan-slice:
+	$(MAKE) --no-print-directory scan-shift-slice SCAN_STAGE=6_final
+
+own-scan-top:
+	$(MAKE) --no-print-directory scan-shift-top SCAN_STAGE=6_final
+
+own-flat:
+	$(MAKE) --no-print-directory flat-timing
 
 # Time the whole top flat in sta, both netlists with each slice's parasitics by instance
 FLAT_DIR = build/flat

@@ -79,7 +79,7 @@ This compares the locked limits with their copies and runs the model's tests. Th
 | `make top-report` | timing, threshold mix and area of the placed top |
 | `make top-route` | the top's clock tree, routing and GDS |
 | `make targets` | the project's own checks of the SLVT share, slice utilization, channels, port clock arrivals and IR split |
-| `make signoff` | rebuilds both levels to GDS, runs `signoff` on both, then the project's own checks and flat timing |
+| `make signoff` | rebuilds both levels to GDS, then runs `signoff` on both levels side by side with the project's own checks and flat timing, and adds the IR split last |
 | `make model` | runs both Murphi models |
 
 Every flow stage runs again when the content of its inputs changes, and is kept otherwise, whatever the file dates (`flow/scripts/stage.py`, stamps under `build/`).
