@@ -89,9 +89,13 @@ top-grt: top-cts
 	  $(TOP_STAMPS)/cts $(TOP_SETTINGS) flow/scripts/pre_global_route.tcl
 
 # Route in detail and fill
+# The router's first iteration took 1 hour 44 minutes over the top at 8 threads, against 22 minutes over the
+# slice, so the top's route gets the machine's other cores too. The count is pinned here so that runs repeat.
+TOP_DROUTE_CORES = 14
+
 top-droute: top-grt
 	$(TOP_STAGE) $(TOP_STAMPS)/droute --result $(TOP_RESULTS_DIR)/5_route.odb \
-	  --run "$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" \
+	  --run "$(TOP_ORFS) NUM_CORES=$(TOP_DROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" \
 	  $(TOP_STAMPS)/grt $(TOP_SETTINGS)
 
 # Write the final database, repair its setup by Vt swaps, report it again and write the GDS
