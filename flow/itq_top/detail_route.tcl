@@ -2,18 +2,19 @@
 #
 # The top's route runs longer than a working session (top-droute-1: 1 hour 44 minutes for the first of its
 # iterations at 8 threads, and 94,649 markers after it), so the router writes its database after each iteration,
-# through its snapshot debug setting, into a folder of its own for this run. The folder is named by the digest
-# of the stage's inputs, which the stage runner passes as STAGE_DIGEST, so a snapshot is only taken up by a run
-# of the same inputs. A later run starts from the newest snapshot; the router then keeps every routed net for its
-# first three iterations and repairs markers from there on. The flow's own script does the rest: it finds the
-# design loaded and skips its own load.
+# through its snapshot debug setting, into a folder of its own for this run. The folder is named by the SHA-256
+# digest of the global-route database that the route starts from, so a snapshot is only taken up by a route of
+# the same starting point, whatever else in this script changes. A later run starts from the newest snapshot; the
+# router then keeps every routed net for its first three iterations and repairs markers from there on. Before
+# that, the wires of nets that end on a pin away from its access points are removed (see
+# flow/itq_top/off_access.tcl), since the router stops on them (DRT-1231, top-droute-3). The flow's own script
+# does the rest: it finds the design loaded and skips its own load.
 
+set itq_script_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
 
-if {![info exists ::env(STAGE_DIGEST)] || $::env(STAGE_DIGEST) eq ""} {
-  error "detail_route.tcl: STAGE_DIGEST is not set; run it through the stage runner"
-}
-set snapshot_base droute_snapshots/$::env(STAGE_DIGEST)
+set grt_digest [lindex [exec sha256sum $::env(RESULTS_DIR)/5_1_grt.odb] 0]
+set snapshot_base droute_snapshots/$grt_digest
 set snapshot_root $::env(RESULTS_DIR)/$snapshot_base
 file mkdir $snapshot_root
 
@@ -44,6 +45,20 @@ file mkdir $snapshot_root/run$this_run
 if {$resume ne ""} {
   puts "detail_route: taking up the route from $resume"
   load_design $resume 5_1_grt.sdc
+  source $itq_script_dir/off_access.tcl
+  set off_access [itq_off_access_nets [ord::get_db_block]]
+  set stripped {}
+  foreach end $off_access {
+    lassign $end net pin layer x y
+    puts "detail_route: [$net getName] ends on $pin at ($x, $y) on $layer away from its access points"
+    if {[lsearch -exact $stripped $net] < 0} {
+      lappend stripped $net
+    }
+  }
+  foreach net $stripped {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "detail_route: removed the wires of [llength $stripped] nets, which the router routes again from their guides"
 } else {
   puts "detail_route: no snapshot of these inputs; routing from 5_1_grt.odb"
 }
