@@ -48,7 +48,7 @@ if {$resume ne ""} {
   source $itq_script_dir/off_access.tcl
   set off_access [itq_off_access_nets [ord::get_db_block]]
   set stripped {}
-  foreach end $off_access {
+  foreach end [lsort -unique $off_access] {
     lassign $end net pin layer x y
     puts "detail_route: [$net getName] ends on $pin at ($x, $y) on $layer away from its access points"
     if {[lsearch -exact $stripped $net] < 0} {

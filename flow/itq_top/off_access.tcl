@@ -2,9 +2,13 @@
 #
 # When the router takes up a routed database, each worker maps the wire ends that lie on a pin back to that pin
 # and stops with DRT-1231 when none of the pin's access points lies in the worker's box. A wire can end on a pin
-# away from its access points, as on the second metal bar of a scan flip-flop's SE, SI or D pin. Such an end in
-# another global-route cell than the pin's preferred access point can fall in another worker, so this lists the
-# nets that have one; the caller removes their wires, and the router routes them again from their guides.
+# away from its access points, as on the second metal bar of a scan flip-flop's SE, SI or D pin, and such an end
+# can fall in another worker than the pin's access points. This lists the nets that have one; the caller removes
+# their wires, and the router routes them again from their guides. Every such end on a standard cell's pin is
+# listed. On a macro's pin, whose access points lie along the pin, an end is listed when it lies in another
+# global-route cell than all of them, or on the edge of one, since a worker's box takes in its edges and a point
+# there belongs to both sides (the second stop of top-droute-4, at x = 378 cells of 0.57 um exactly). The top's own
+# pins are treated as a macro's.
 proc itq_xform {t x y} {
   set p [odb::new_Point $x $y]
   $t apply $p
@@ -17,7 +21,13 @@ proc itq_off_access_nets {block} {
   # Access points of each master pin, in the master's frame, over all of its access classes
   foreach ap [$block getAccessPoints] {
     set mp [$ap getMPin]
-    if {$mp eq "NULL"} continue
+    if {$mp eq "NULL"} {
+      set bpin [$ap getBPin]
+      if {$bpin ne "NULL"} {
+        lappend ::itq_bpin_aps([$bpin getId]) [$ap getPoint]
+      }
+      continue
+    }
     set key "[[$mp getMaster] getName]/[[$mp getMTerm] getName]/[$mp getId]"
     lappend ::itq_aps($key) [$ap getPoint]
   }
@@ -61,6 +71,37 @@ proc itq_off_access_nets {block} {
     odb::delete_dbWirePathItr $itr
     odb::delete_dbWirePath $path
     odb::delete_dbWirePathShape $shape
+    # Ends on the top's own pins, whose access points lie in the design's frame
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        set aps [expr {[info exists ::itq_bpin_aps([$bpin getId])] ? $::itq_bpin_aps([$bpin getId]) : {}}]
+        set pin_cells {}
+        foreach ap $aps {
+          lassign $ap ax ay
+          lappend pin_cells "[lsearch -sorted -integer -bisect $gx $ax],[lsearch -sorted -integer -bisect $gy $ay]"
+        }
+        foreach point $points {
+          lassign $point layer x y
+          set on 0
+          foreach box [$bpin getBoxes] {
+            set l [$box getTechLayer]
+            if {$l eq "NULL" || [$l getName] ne $layer} continue
+            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+              set on 1
+              break
+            }
+          }
+          if {!$on || [lsearch -exact $aps [list $x $y]] >= 0} continue
+          set cell "[lsearch -sorted -integer -bisect $gx $x],[lsearch -sorted -integer -bisect $gy $y]"
+          if {[lsearch -exact -sorted -integer $gx $x] >= 0 || [lsearch -exact -sorted -integer $gy $y] >= 0} {
+            set cell edge
+          }
+          if {[lsearch -exact $pin_cells $cell] < 0} {
+            lappend flagged [list $net "PIN/[$bterm getName]" $layer $x $y]
+          }
+        }
+      }
+    }
     foreach iterm [$net getITerms] {
       set box [$iterm getBBox]
       set near {}
@@ -99,14 +140,19 @@ proc itq_off_access_nets {block} {
           set key "[[$mpin getMaster] getName]/[$mterm getName]/[$mpin getId]"
           set aps [expr {[info exists ::itq_aps($key)] ? $::itq_aps($key) : {}}]
           if {[lsearch -exact $aps [list $mx $my]] >= 0} continue
-          set pin_cells $cells
-          if {[llength $pin_cells] == 0} {
-            foreach ap $aps {
-              lassign [itq_xform $t {*}$ap] ax ay
-              lappend pin_cells "[lsearch -sorted -integer -bisect $gx $ax],[lsearch -sorted -integer -bisect $gy $ay]"
-            }
+          if {[llength $cells] > 0} {
+            lappend flagged [list $net "[$inst getName]/[$mterm getName]" $layer $x $y]
+            continue
+          }
+          set pin_cells {}
+          foreach ap $aps {
+            lassign [itq_xform $t {*}$ap] ax ay
+            lappend pin_cells "[lsearch -sorted -integer -bisect $gx $ax],[lsearch -sorted -integer -bisect $gy $ay]"
           }
           set cell "[lsearch -sorted -integer -bisect $gx $x],[lsearch -sorted -integer -bisect $gy $y]"
+          if {[lsearch -exact -sorted -integer $gx $x] >= 0 || [lsearch -exact -sorted -integer $gy $y] >= 0} {
+            set cell edge
+          }
           if {[lsearch -exact $pin_cells $cell] < 0} {
             lappend flagged [list $net "[$inst getName]/[$mterm getName]" $layer $x $y]
           }
