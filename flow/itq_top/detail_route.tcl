@@ -67,4 +67,11 @@ puts "detail_route: snapshots of this run go to $snapshot_base/run$this_run"
 set_debug_level DRT snapshot 1
 detailed_route_debug -snapshot_dir $snapshot_root/run$this_run
 
+# Write the router's marker report after every iteration, not only every fifth as the flow does: a run taken up
+# from a snapshot counts its iterations from zero again, and spends its first three keeping the routed nets, so
+# the flow's report after a fifth iteration would rarely come within a session. The other arguments are the
+# flow's own for this design (its log of top-droute-3: -droute_end_iter 64 -verbose 1).
+set end_iteration [expr {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] ? $::env(DETAILED_ROUTE_END_ITERATION) : 64}]
+set ::env(DETAILED_ROUTE_ARGS) "-droute_end_iter $end_iteration -verbose 1 -drc_report_iter_step 1"
+
 source $::env(SCRIPTS_DIR)/detail_route.tcl
