@@ -2,7 +2,7 @@
 
 The instance traversal queue sits between the upper-tree and lower-tree traversal units of a GPU ray-tracing core. It bins ray and instance pairs per instance, transforms each batch into the instance's object space with FP32 fused multiply-add pipelines, sends the rays to the lower-tree units, and merges their results into each ray's closest hit. It is built in ASAP7 as a top level (`itq_top`) with eight copies of one hardened slice (`itq_slice`), to be signed off at 870 MHz and taken to 900 MHz by timing ECO.
 
-The design is not signed off. The RTL is frozen at commit `3dba0eb` (`doc/plan.rst`, section RTL freeze) and passes its testbench at both levels. The slice is routed to GDS, with a Vt-swap timing ECO as a step of its finish stage, and its latest whole `signoff` run fails only on static IR drop and its record. The top is placed on its floorplan, on the views of the routed slice, and has its clock tree, with its ready ports in skid buffers; its global route reaches no overflow and, with the project's delay cells, ends with hold met at its parasitics (`top-grt-8`); its detailed routing had not ended when these figures were written (`top-droute-3`, 20,417 markers after four iterations; taken up from its snapshot in `top-droute-6`, 22,225 and 20,993 markers after the first two iterations of that run).
+The design is not signed off. The RTL is frozen at commit `3dba0eb` (`doc/plan.rst`, section RTL freeze) and passes its testbench at both levels. The slice is routed to GDS, with a Vt-swap timing ECO as a step of its finish stage, and its latest whole `signoff` run fails only on static IR drop and its record. The top is placed on its floorplan, on the views of the routed slice, and has its clock tree, with its ready ports in skid buffers; its global route reaches no overflow and, with the project's delay cells, ends with hold met at its parasitics (`top-grt-8`); its detailed routing had not ended when these figures were written (`top-droute-3`, 20,417 markers after four iterations; taken up from its snapshot in `top-droute-6`, 22,225, 20,993, 20,936 and 17,690 markers after the first four iterations of that run, three of them keeping the routed nets).
 
 ![Routed slice](runs/itq_slice_route.png) ![Placed top](runs/itq_top_place.png)
 
@@ -82,4 +82,4 @@ This compares the locked limits with their copies and runs the model's tests. Th
 | `make signoff` | rebuilds both levels to GDS, then runs `signoff` on both levels side by side with the project's own checks and flat timing, and adds the IR split last |
 | `make model` | runs both Murphi models |
 
-Every flow stage runs again when the content of its inputs changes, and is kept otherwise, whatever the file dates (`flow/scripts/stage.py`, stamps under `build/`). The top's detailed route runs longer than a working session: its script keeps the router's database after each iteration, and the stage, run again from the same global-route database, takes the route up from the newest (`flow/itq_top/detail_route.tcl`), after removing the wires of nets that end on a pin away from its access points, on which the router would stop (`flow/itq_top/off_access.tcl`). A route taken up spends its first three iterations keeping the routed nets (about 47 minutes each on the top) before it repairs markers again.
+Every flow stage runs again when the content of its inputs changes, and is kept otherwise, whatever the file dates (`flow/scripts/stage.py`, stamps under `build/`). The top's detailed route runs longer than a working session: its script keeps the router's database after each iteration, and the stage, run again from the same global-route database, takes the route up from the newest (`flow/itq_top/detail_route.tcl`), after removing the wires of nets that end on a pin away from its access points, on which the router would stop (`flow/itq_top/off_access.tcl`). A route taken up spends its first three iterations keeping the routed nets (47, 49 and 32 minutes on the top, `top-droute-6`) before it repairs markers again, and the script has the router write its marker report after every iteration.
