@@ -95,9 +95,15 @@ top-grt: top-cts
 # iteration and takes the route up from the newest one when the stage runs again on the same inputs.
 TOP_DROUTE_CORES = 14
 
+# The router's iteration budget for one run, the flow's own for this design. A run with a smaller budget, given
+# on make's command line, stops with the markers it has and lets the finish stage and sign-off run on that route;
+# the budget is part of the stage's tag, so a later run with the full budget takes the route up again.
+TOP_DROUTE_ITERATIONS = 64
+
 top-droute: top-grt
-	$(TOP_STAGE) $(TOP_STAMPS)/droute --result $(TOP_RESULTS_DIR)/5_route.odb \
-	  --run "$(TOP_ORFS) NUM_CORES=$(TOP_DROUTE_CORES) run RUN_SCRIPT=$(TOP_ROOT)/flow/itq_top/detail_route.tcl \
+	$(TOP_STAGE) $(TOP_STAMPS)/droute --result $(TOP_RESULTS_DIR)/5_route.odb --tag "iterations=$(TOP_DROUTE_ITERATIONS)" \
+	  --run "$(TOP_ORFS) NUM_CORES=$(TOP_DROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(TOP_DROUTE_ITERATIONS) \
+	    run RUN_SCRIPT=$(TOP_ROOT)/flow/itq_top/detail_route.tcl \
 	    RUN_LOG_NAME_STEM=5_2_route && $(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc" \
 	  $(TOP_STAMPS)/grt $(TOP_SETTINGS) flow/itq_top/detail_route.tcl flow/itq_top/off_access.tcl
 

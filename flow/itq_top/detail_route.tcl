@@ -74,4 +74,13 @@ detailed_route_debug -snapshot_dir $snapshot_root/run$this_run
 set end_iteration [expr {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] ? $::env(DETAILED_ROUTE_END_ITERATION) : 64}]
 set ::env(DETAILED_ROUTE_ARGS) "-droute_end_iter $end_iteration -verbose 1 -drc_report_iter_step 1"
 
+# The flow repairs antennas after the route and then routes again with the same arguments, up to five times. A
+# run taken up spends its first three iterations keeping the routed nets, so each such round would cost as much
+# as the route itself. A run with a budget below the full one (see TOP_DROUTE_ITERATIONS in flow/top.mk) leaves
+# its antennas unrepaired; sign-off's antenna check then reports them.
+if {$end_iteration < 64} {
+  puts "detail_route: a budget of $end_iteration iterations; antennas are not repaired after this route"
+  set ::env(SKIP_ANTENNA_REPAIR_POST_DRT) 1
+}
+
 source $::env(SCRIPTS_DIR)/detail_route.tcl
