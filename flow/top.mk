@@ -95,9 +95,11 @@ top-grt: top-cts
 # iteration and takes the route up from the newest one when the stage runs again on the same inputs.
 TOP_DROUTE_CORES = 14
 
-# The router's iteration budget for one run, the flow's own for this design. A run with a smaller budget, given
-# on make's command line, stops with the markers it has and lets the finish stage and sign-off run on that route;
-# the budget is part of the stage's tag, so a later run with the full budget takes the route up again.
+# The router's iteration budget for one run, the flow's own for this design. It is given to the router as its
+# last iteration (-droute_end_iter), which the router counts from zero and runs too: a budget of 1 runs two
+# iterations (top-droute-7). A run with a smaller budget, given on make's command line, stops with the markers it
+# has and lets the finish stage and sign-off run on that route; the budget is part of the stage's tag, so a later
+# run with the full budget takes the route up again.
 TOP_DROUTE_ITERATIONS = 64
 
 top-droute: top-grt

@@ -1,0 +1,115 @@
+#!/usr/bin/env python3
+"""Summarize the detailed router's marker report: where the markers lie and what they touch
+
+Reads a report written by detailed_route -output_drc (and its per-iteration copies) and prints the markers
+by rule and layer, by the kind of their sources (signal nets only, a supply net, an instance's obstruction or
+pin), by tile, and as a coarse map of the die. A report with no marker line, or a line that is not understood,
+is an error, so that a summary is never made from a report that was not read.
+"""
+
+import argparse
+import collections
+import re
+import sys
+
+VIOLATION = re.compile(r"^violation type: (.+)$")
+SOURCES = re.compile(r"^\s*srcs:(.*)$")
+BOX = re.compile(r"^\s*bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\) on Layer (\S+)$")
+SUPPLIES = {"VDD", "VSS"}
+
+
+def read_markers(path):
+    markers = []
+    current = None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.rstrip("\n")
+            if not line.strip():
+                continue
+            match = VIOLATION.match(line)
+            if match:
+                current = {"rule": match.group(1), "sources": []}
+                continue
+            match = SOURCES.match(line)
+            if match and current is not None:
+                current["sources"] = match.group(1).split()
+                continue
+            match = BOX.match(line)
+            if match and current is not None:
+                x1, y1, x2, y2 = (float(value) for value in match.group(1, 2, 3, 4))
+                current.update(x=(x1 + x2) / 2, y=(y1 + y2) / 2, layer=match.group(5))
+                markers.append(current)
+                current = None
+                continue
+            if line.lstrip().startswith("congestion information"):
+                continue
+            sys.exit("marker_map: %s:%d: line not understood: %s" % (path, number, line))
+    if current is not None:
+        sys.exit("marker_map: %s ends inside a marker" % path)
+    return markers
+
+
+def source_kind(sources):
+    kinds = set()
+    for source in sources:
+        kind, _, name = source.partition(":")
+        if kind == "net" and name in SUPPLIES:
+            kinds.add("supply")
+        elif kind == "net":
+            kinds.add("signal")
+        else:
+            kinds.add(kind)
+    if "supply" in kinds:
+        return "with a supply net"
+    if kinds == {"signal"}:
+        return "signal nets only"
+    return "with " + ", ".join(sorted(kinds - {"signal"}))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("report")
+    parser.add_argument("--tile", type=float, default=20.0, help="tile size in um")
+    parser.add_argument("--top", type=int, default=15, help="tiles to list")
+    arguments = parser.parse_args()
+
+    markers = read_markers(arguments.report)
+    if not markers:
+        sys.exit("marker_map: %s holds no marker" % arguments.report)
+    print("%d markers in %s" % (len(markers), arguments.report))
+
+    by_rule = collections.Counter((marker["rule"], marker["layer"]) for marker in markers)
+    print("\nby rule and layer:")
+    for (rule, layer), count in by_rule.most_common(20):
+        print("  %-28s %-4s %6d" % (rule, layer, count))
+
+    by_kind = collections.Counter((source_kind(marker["sources"]), marker["layer"]) for marker in markers)
+    print("\nby sources and layer:")
+    for (kind, layer), count in by_kind.most_common(20):
+        print("  %-28s %-4s %6d" % (kind, layer, count))
+
+    tile = arguments.tile
+    tiles = collections.Counter((int(marker["x"] // tile), int(marker["y"] // tile)) for marker in markers)
+    print("\nbusiest %g um tiles (lower left corner, markers, top layers):" % tile)
+    for (column, row), count in tiles.most_common(arguments.top):
+        layers = collections.Counter(marker["layer"] for marker in markers
+                                     if int(marker["x"] // tile) == column and int(marker["y"] // tile) == row)
+        print("  (%6.1f, %6.1f) %5d  %s" % (column * tile, row * tile, count,
+                                         " ".join("%s:%d" % item for item in layers.most_common(3))))
+
+    columns = max(column for column, _ in tiles) + 1
+    rows = max(row for _, row in tiles) + 1
+    shades = " .:-=+*#%@"
+    peak = max(tiles.values())
+    print("\nmap, north up, one character a tile, %s from none to %d markers:" % (repr(shades), peak))
+    for row in range(rows - 1, -1, -1):
+        line = ""
+        for column in range(columns):
+            count = tiles.get((column, row), 0)
+            line += shades[0] if count == 0 else shades[min(len(shades) - 1, 1 + (count * (len(shades) - 2)) // peak)]
+        print("  |" + line + "|")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
