@@ -71,6 +71,8 @@ def main():
     parser.add_argument("report")
     parser.add_argument("--tile", type=float, default=20.0, help="tile size in um")
     parser.add_argument("--top", type=int, default=15, help="tiles to list")
+    parser.add_argument("--cells", help="cells written by flow/itq_top/tile_density.tcl (CELLS=...): adds the "
+                        "markers by the utilization of their tile")
     arguments = parser.parse_args()
 
     markers = read_markers(arguments.report)
@@ -96,6 +98,29 @@ def main():
                                      if int(marker["x"] // tile) == column and int(marker["y"] // tile) == row)
         print("  (%6.1f, %6.1f) %5d  %s" % (column * tile, row * tile, count,
                                          " ".join("%s:%d" % item for item in layers.most_common(3))))
+
+    if arguments.cells:
+        area = collections.Counter()
+        with open(arguments.cells) as handle:
+            for number, line in enumerate(handle, 1):
+                fields = line.split()
+                if len(fields) != 6:
+                    sys.exit("marker_map: %s:%d: not a cell line: %s" % (arguments.cells, number, line.rstrip()))
+                x, y, width, height = (float(value) for value in fields[2:])
+                area[(int((x + width / 2) // tile), int((y + height / 2) // tile))] += width * height
+        if not area:
+            sys.exit("marker_map: %s lists no cell" % arguments.cells)
+        buckets = collections.defaultdict(lambda: [0, 0])
+        for key, used in area.items():
+            bucket = min(11, int(used / tile / tile * 10))
+            buckets[bucket][0] += 1
+            buckets[bucket][1] += tiles.get(key, 0)
+        print("\nmarkers by the utilization of their %g um tile (tiles with cells only):" % tile)
+        print("  utilization   tiles  markers  per tile")
+        for bucket in sorted(buckets):
+            count, found = buckets[bucket]
+            print("  %.1f to %.1f  %6d  %7d  %8.1f" % (bucket / 10, (bucket + 1) / 10, count, found, found / count))
+        print("  in tiles without cells: %d" % sum(count for key, count in tiles.items() if key not in area))
 
     columns = max(column for column, _ in tiles) + 1
     rows = max(row for _, row in tiles) + 1
