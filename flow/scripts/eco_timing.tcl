@@ -30,16 +30,52 @@ if { $step eq "choose" } {
     }
   }
 
+  # Keep cells without an allowed twin in another Vt as they are
+  # A hold buffer HB4xp67 has its LVT twin among the barred cells (*xp*), and the resizer's Vt move then took a
+  # BUFx4 in LVT for it (top-finish-3), which is a change of cell, not of Vt. Cells whose twins are all barred or
+  # missing are therefore not touched.
+  set barred [expr {[info exists ::env(DONT_USE_CELLS)] ? $::env(DONT_USE_CELLS) : ""}]
+  set kept 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $master -> family flavour]} {
+      continue
+    }
+    set twin_allowed 0
+    foreach other {L R SL} {
+      set twin ${family}_ASAP7_75t_$other
+      if {$other eq $flavour || [[ord::get_db] findMaster $twin] eq "NULL"} {
+        continue
+      }
+      set allowed 1
+      foreach pattern $barred {
+        if {[string match $pattern $twin]} {
+          set allowed 0
+        }
+      }
+      if {$allowed} {
+        set twin_allowed 1
+      }
+    }
+    if {!$twin_allowed && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch true
+      incr kept
+    }
+  }
+  puts "eco: $kept cells have no allowed twin in another Vt and are not touched"
+
   # Record masters
   foreach inst [$block getInsts] {
     set before([$inst getName]) [[$inst getMaster] getName]
   }
 
   # Repair setup by Vt swaps only
-  # The resizer crashes on a routed block unless incremental global routing is started first.
+  # The resizer crashes on a routed block unless incremental global routing is started first. Where violations
+  # remain after its passes, the resizer's last gasp sizes cells up whatever the move sequence says (38 of them
+  # on the top's first routed database, top-finish-2), so it is left out.
   log_cmd global_route -start_incremental
   log_cmd repair_timing -setup -setup_margin 10 -sequence vt_swap -skip_buffering \
-    -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+    -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -skip_last_gasp
   puts "eco: estimated after the swaps"
   report_worst_slack -max -digits 2
 
