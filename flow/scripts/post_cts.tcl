@@ -56,6 +56,7 @@ foreach {inst_name pin_name} $::itq_macro_clock_pins {
   dict lappend macro_pins $inst_name $pin_name
 }
 set buffer_index 0
+set ::itq_regfile_buffers {}
 dict for {inst_name pin_names} $macro_pins {
   set clock_buffer [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
   set inst [$block findInst $inst_name]
@@ -111,12 +112,35 @@ dict for {inst_name pin_names} $macro_pins {
   foreach pin_name $pin_names {
     [$inst findITerm $pin_name] connect $buffer_net
   }
-  $buffer setLocation $buffer_x [expr {$pin_y - [$clock_buffer getHeight] / 2}]
+  # Keep the buffers of one channel two rows apart
+  # Two buffers 2 um apart on one row of a channel drew their current through one strap pair's vias and were
+  # the slice's worst IR point at 0.547% (slice-signoff-4); two rows apart, the drop read 0.431% (slice-irprobe-1).
+  set row_height [$clock_buffer getHeight]
+  set buffer_y [expr {$pin_y - $row_height / 2}]
+  set near_x [ord::microns_to_dbu 5.0]
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach placed $::itq_regfile_buffers {
+      lassign $placed placed_x placed_y
+      if {abs($placed_x - $buffer_x) < $near_x && abs($placed_y - $buffer_y) < 2 * $row_height} {
+        set buffer_y [expr {$placed_y - 2 * $row_height}]
+        set moved 1
+      }
+    }
+  }
+  lappend ::itq_regfile_buffers [list $buffer_x $buffer_y]
+  $buffer setLocation $buffer_x $buffer_y
   $buffer setPlacementStatus PLACED
   puts "post_cts: $inst_name/{$pin_names} on [$buffer getName], fed like [$best getName] at [expr {$best_distance / 1000.0}] um"
   incr buffer_index
 }
 global_connect
+
+# Delay the early slices at the top
+if {$::env(DESIGN_NAME) eq "itq_top"} {
+  source [file join [file dirname [info script]] .. itq_top balance_slices.tcl]
+}
 
 # Time the built tree with the port budgets that follow it
 set ::clock_tree_built 1
@@ -136,3 +160,5 @@ check_placement -verbose
 report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_tns -max -digits 1
+report_tns -min -digits 1
