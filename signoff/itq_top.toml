@@ -63,6 +63,32 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 reason = "each raw reset asserts asynchronously and is released through its own two-flop itq_reset_sync"
 
+# Register handshakes between clk and ring_clk
+# Each word crosses in an itq_handshake_sync: its request, acknowledge, restart and hold lines each enter a two-flop
+# itq_sync_bit of the other side, and the held word changes only with the request toggle and is captured only
+# when the synchronized toggle differs from the acknowledge.
+[[crossing]]
+scheme = "synchroniser"
+from = ["register_block.config_sync.destination_acknowledge", "register_block.config_sync.destination_hold",
+  "register_block.config_sync.destination_restart", "register_block.config_sync.source_hold",
+  "register_block.config_sync.source_request", "register_block.config_sync.source_restart",
+  "register_block.status_sync.destination_acknowledge", "register_block.status_sync.destination_hold",
+  "register_block.status_sync.destination_restart", "register_block.status_sync.source_hold",
+  "register_block.status_sync.source_request", "register_block.status_sync.source_restart"]
+reason = "toggle, restart and hold lines of the configuration and status word handshakes, each into a two-flop itq_sync_bit of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["register_block.config_sync.source_word", "register_block.status_sync.source_word"]
+to = ["register_block.config_sync.destination_data", "register_block.status_sync.destination_data"]
+reason = "held words, loaded only with the request toggle and captured only once the synchronized toggle differs from the acknowledge"
+
+# Descriptor line addresses
+[[allow]]
+what = "constant_output"
+names = ["desc_req_addr[0]", "desc_req_addr[1]", "desc_req_addr[2]", "desc_req_addr[3]", "desc_req_addr[4]", "desc_req_addr[5]"]
+reason = "the interface specification makes desc_req_addr the descriptor line followed by six zero bits, since lines are 64 bytes"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

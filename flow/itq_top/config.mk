@@ -74,7 +74,11 @@ export MAX_ROUTING_LAYER = M8
 # moved, so that the chains are stitched by their final locations.
 export ITQ_SCAN_CHAINS = clk {0 1 2 3} ring_clk {4}
 
-export PLACE_DENSITY = 0.55
+# The placer's target density
+# At 0.55 the tree and the repairs took 81 tiles of 8 um to 60% of cells and more, and the router left 76% of
+# its markers in them (top-droute-7). With 0.45, the directory's box at 210 um and the cells of no fence spread
+# in the boxes, 35 tiles were left after the tree, at equal slack (top-density-probe-3).
+export PLACE_DENSITY = 0.45
 export HOLD_SLACK_MARGIN = 15
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_place.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW)/post_resize.tcl

@@ -30,7 +30,7 @@
 # that the box stands under, in the strip's top rows
 proc itq_fence_list {} {
   return {
-    {directory_fence 150.0 {directory/*} {directory/input_stage/port_*} 0}
+    {directory_fence 210.0 {directory/*} {directory/input_stage/port_*} 0}
     {response_fence 40.0
       {desc_arbiter/g_beat* desc_arbiter/beat_* desc_arbiter/bus_desc_* desc_arbiter/bus_gate*
        desc_arbiter/send_high* desc_arbiter/second_beat* desc_arbiter/owners/*}
@@ -177,12 +177,20 @@ proc itq_fence_pull {block strip_left strip_right strip_low strip_high band_low 
   set row_y 270
   set boxes {}
   set taken [dict create]
+  set fence_members {}
   foreach fence [itq_fence_list] {
-    lassign $fence name width patterns exclusions cone anchor
     set members [itq_fence_members $block $fence $taken]
     foreach inst $members {
       dict set taken $inst 1
     }
+    lappend fence_members $members
+  }
+  set reset_cells [dict create]
+  foreach inst [itq_reset_tree $block] {
+    dict set reset_cells $inst 1
+  }
+  foreach fence [itq_fence_list] members $fence_members {
+    lassign $fence name width patterns exclusions cone anchor
     set count [llength $members]
     if {$count == 0} {
       utl::error FLW 931 "fence $name has no cells"
@@ -246,12 +254,40 @@ proc itq_fence_pull {block strip_left strip_right strip_low strip_high band_low 
       }
     }
 
+    # Spread the other cells in the box with the fence's own
+    # The placer leaves cells that no fence takes where it put them, and the box's own cells, drawn in at an even
+    # density, came on top of them: the hit merge and the ray merge inside the directory's box took 8 um tiles of
+    # it to 80% and more, where the router then left most of its markers (top-droute-7). Cells of no fence whose
+    # centres lie in the box, the reset tree's aside, are therefore spread with the fence's cells, by the same
+    # ranks, so that the whole box has one density. Boxes under a pin keep only their own cells.
+    set others 0
+    if {$anchor eq ""} {
+      foreach inst [$block getInsts] {
+        if {[dict exists $taken $inst] || [dict exists $reset_cells $inst] || [$inst isFixed] ||
+            [[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} {
+          continue
+        }
+        set box [$inst getBBox]
+        set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$centre_x >= $box_low_x && $centre_x < $box_high_x && $centre_y >= $box_low_y && $centre_y < $box_high_y} {
+          lappend members $inst
+          lappend by_x [list $centre_x $inst]
+          set area [expr {$area + double([$box getDX]) * [$box getDY] / $dbu / $dbu}]
+          incr others
+        }
+      }
+      set by_x [lsort -integer -index 0 $by_x]
+      set count [llength $members]
+    }
+
     # Spread the cells evenly over the box, in columns by rank
     # Ranked on x and y alone, cells that the placer had packed into one corner stayed packed: the directory's
     # box read 41% on average and up to 100% in 20 by 5 um bins at its top edge, where global routing then
     # overflowed (top-cts-3, probed at 15% derating). Columns of equal count, each spread by rank in y and x,
     # give every part of the box the same density and keep the cells' order in both directions. The directory's
-    # box is also 150 um wide in place of 130, for 36% of its area at placement in place of 41%.
+    # box is also 210 um wide, for 34% of its area at placement with the other cells in it (top-density-probe-3),
+    # where 150 um held the directory alone at 35% and the box's top rows reached 100% with the others.
     set column_width [expr {round(4.32 * $dbu)}]
     set columns [expr {max(1, int(($box_high_x - $box_low_x) / $column_width))}]
     set column_width [expr {double($box_high_x - $box_low_x) / $columns}]
@@ -290,8 +326,8 @@ proc itq_fence_pull {block strip_left strip_right strip_low strip_high band_low 
       $inst setLocation $x $y
     }
     set fence_area [expr {($high_x - $low_x) * ($high_y - $low_y)}]
-    puts [format "itq_top: fence %s at x %.1f to %.1f um (cells' median %.1f): %d cells, %d inside before, %.0f um2 of %.0f (%.0f%%)" \
-      $name $low_x $high_x $median_x $count $inside $area $fence_area [expr {100.0 * $area / $fence_area}]]
+    puts [format "itq_top: fence %s at x %.1f to %.1f um (cells' median %.1f): %d cells, %d inside before, %d of no fence spread with them, %.0f um2 of %.0f (%.0f%%)" \
+      $name $low_x $high_x $median_x [expr {$count - $others}] $inside $others $area $fence_area [expr {100.0 * $area / $fence_area}]]
   }
 }
 
