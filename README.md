@@ -2,7 +2,7 @@
 
 The instance traversal queue sits between the upper-tree and lower-tree traversal units of a GPU ray-tracing core. It bins ray and instance pairs per instance, transforms each batch into the instance's object space with FP32 fused multiply-add pipelines, sends the rays to the lower-tree units, and merges their results into each ray's closest hit. It is built in ASAP7 as a top level (`itq_top`) with eight copies of one hardened slice (`itq_slice`), to be signed off at 870 MHz and taken to 900 MHz by timing ECO.
 
-The design is not signed off. The RTL is frozen at commit `3dba0eb` (`doc/plan.rst`, section RTL freeze) and passes its testbench at both levels. The slice is routed to GDS, with a Vt-swap timing ECO as a step of its finish stage, and its latest whole `signoff` run fails only on static IR drop and its record. The top is placed on its floorplan, on the views of the routed slice, and has its clock tree, with its ready ports in skid buffers; its global route reaches no overflow and, with the project's delay cells, ends with hold met at its parasitics (`top-grt-8`); its detailed route was stopped at 17,913 markers (`top-droute-7`, taken up from `top-droute-6`'s snapshot) and taken through the finish stage to a first GDS and a first `signoff` run, so that every check of the top has a figure (`top-signoff-1`). Three quarters of those markers lie in the 83 tiles of 8 um that the placement, the tree and the repairs had filled to 60% of cells and more, so the top's placement now spreads its cells further (35 such tiles after the tree in `top-density-probe-3`), and the top is to be built again from synthesis, on slice views rebuilt with the merged tree hooks, and routed from scratch.
+The design is not signed off. The RTL is frozen at commit `3dba0eb` (`doc/plan.rst`, section RTL freeze) and passes its testbench at both levels. The slice is routed to GDS, with a Vt-swap timing ECO as a step of its finish stage, and its latest whole `signoff` run fails only on static IR drop and its record. The top is placed on its floorplan, on the views of the routed slice, and has its clock tree, with its ready ports in skid buffers; its global route reaches no overflow and, with the project's delay cells, ends with hold met at its parasitics (`top-grt-8`); its detailed route was stopped at 17,913 markers (`top-droute-7`, taken up from `top-droute-6`'s snapshot) and taken through the finish stage to a first GDS and a first `signoff` run, so that every check of the top but drc, which was still running when these figures were written, has a figure (`top-signoff-1`). Three quarters of those markers lie in the 83 tiles of 8 um that the placement, the tree and the repairs had filled to 60% of cells and more, so the top's placement now spreads its cells further (35 such tiles after the tree in `top-density-probe-3`), and the top is to be built again from synthesis, on slice views rebuilt with the merged tree hooks, and routed from scratch.
 
 ![Routed slice](runs/itq_slice_route.png) ![Placed top](runs/itq_top_place.png)
 
@@ -33,7 +33,7 @@ Each figure names the run that made it, as recorded in `runs/README.rst`. Timing
 | Channels between slices | at most 12 um | 11.664 um | `top-place-3` |
 | Static IR drop, slice / top | 0.5% / 2.5% | 0.547% and 0.579% (miss, estimate, at two register-file clock buffers on one row; 0.431% and 0.437% with one moved two rows down in `slice-irprobe-1`) / no sign-off figure, since signoff stops on the locked register-file power entry, which names no macro of the top's layout; the flow's own analysis read 2.87% and 2.64% (miss, estimate) | `slice-signoff-4` / `top-finish-4` |
 | Top detailed route | no router marker | 17,913 markers (miss), 76% of them in the 83 tiles of 8 um at 60% of cells and more | `top-droute-7` |
-| Top timing, routed | no negative slack at 1.149 ns | setup -338.3 ps at SS on 205 of 31,029 endpoints, hold -7.9 ps at FF on 10 (miss, on the route above); flat across the hierarchy: setup -397.6 ps and hold -7.3 ps at SS in func | `top-signoff-1`, `top-flat-1` |
+| Top timing, routed | no negative slack at 1.149 ns | setup -338.3 ps at SS on 205 of 31,029 endpoints, hold -7.9 ps at FF on 10 (miss, on the route above); flat across the hierarchy: setup -397.6 ps at SS and hold -6.4 ps at FF in func, shift met at both corners | `top-signoff-1`, `top-flat-1` |
 
 Figures that involve an SRAM path rest on the kit's typical-only SRAM model and are estimates.
 
