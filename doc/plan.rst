@@ -564,3 +564,18 @@ the slice (``mutants-7`` and ``slice-signoff-4`` in the run records). From
 here on, a change to ``rtl/`` is made only for a reason that a sign-off
 report, a row of the review table or a failing test gives, and its commit
 message names that reason.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - The slice's simulation checks (descriptor fetcher, bin queue, hit
+       state) start once their module has seen its reset, and synthesis
+       leaves them and their flag out.
+     - The gate-level bench at the top (gatesim in ``top-signoff-1``) failed
+       at the first edges, while the slices' reset still came through
+       registers that start at random. The synthesized slice netlist is
+       unchanged.

@@ -296,11 +296,18 @@ module itq_bin_queue (
   // Checks
   // An entry is read at least three edges after its pair is written (close,
   // batch take, walk start), so a read never meets a write to its address.
-  assert property (@(posedge clk) disable iff (reset) !(pair_valid && !entry_available));
-  assert property (@(posedge clk) disable iff (reset) !(close_valid && batch_full));
-  assert property (@(posedge clk) disable iff (reset) !(batch_pop && order_full));
-  assert property (@(posedge clk) disable iff (reset) !(close_valid && close_count == 8'd0));
-  assert property (@(posedge clk) disable iff (reset) !(read_issue && pair_valid && walk_entry == alloc_entry));
-  assert property (@(posedge clk) disable iff (reset) !(read_issue && free_entries[walk_entry]));
+  // Simulation checks, which synthesis leaves out
+  // They start once the reset has been seen. At the top, the slice's reset reaches it through registers
+  // without reset, which start at random in gate-level simulation, so the first edges carry no meaning.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) if (reset) reset_seen <= 1'b1;
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) !(pair_valid && !entry_available));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) !(close_valid && batch_full));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) !(batch_pop && order_full));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) !(close_valid && close_count == 8'd0));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) !(read_issue && pair_valid && walk_entry == alloc_entry));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) !(read_issue && free_entries[walk_entry]));
+`endif
 
 endmodule

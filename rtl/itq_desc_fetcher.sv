@@ -110,9 +110,16 @@ module itq_desc_fetcher (
   end
 
   // Checks
-  assert property (@(posedge clk) disable iff (reset) !(desc_valid && !allocated[fill_buffer]));
-  assert property (@(posedge clk) disable iff (reset) !(desc_valid && desc_full[fill_buffer]));
-  assert property (@(posedge clk) disable iff (reset) !(desc_release[0] && !desc_full[0]));
-  assert property (@(posedge clk) disable iff (reset) !(desc_release[1] && !desc_full[1]));
+  // Simulation checks, which synthesis leaves out
+  // They start once the reset has been seen. At the top, the slice's reset reaches it through registers
+  // without reset, which start at random in gate-level simulation, so the first edges carry no meaning.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) if (reset) reset_seen <= 1'b1;
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) !(desc_valid && !allocated[fill_buffer]));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) !(desc_valid && desc_full[fill_buffer]));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) !(desc_release[0] && !desc_full[0]));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) !(desc_release[1] && !desc_full[1]));
+`endif
 
 endmodule

@@ -330,11 +330,18 @@ module itq_hit_state (
   end
 
   // Check the credit limits
-  assert property (@(posedge clk) disable iff (reset) !(rayop_push & rayop_full))
+  // Simulation checks, which synthesis leaves out
+  // They start once the reset has been seen. At the top, the slice's reset reaches it through registers
+  // without reset, which start at random in gate-level simulation, so the first edges carry no meaning.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) if (reset) reset_seen <= 1'b1;
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) !(rayop_push & rayop_full))
     else $error("INC/END FIFO overflow");
-  assert property (@(posedge clk) disable iff (reset) !(result_push & result_full))
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) !(result_push & result_full))
     else $error("result FIFO overflow");
-  assert property (@(posedge clk) disable iff (reset) !(final_push & final_full))
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) !(final_push & final_full))
     else $error("final-hit FIFO overflow");
+`endif
 
 endmodule
