@@ -31,7 +31,7 @@ Each figure names the run that made it, as recorded in `runs/README.rst`. Timing
 | Slice utilization at the start | 54% | 54.2% | `slice-place-4` |
 | L outline, notch of the bounding box | 40% of W, 45% of H | 40.0% and 45.0% of 533.09 x 530.01 um | `top-place-3` |
 | Channels between slices | at most 12 um | 11.664 um | `top-place-3` |
-| Static IR drop, slice / top | 0.5% / 2.5% | 0.547% and 0.579% (miss, estimate, at two register-file clock buffers on one row; 0.431% and 0.437% with one moved two rows down in `slice-irprobe-1`) / no sign-off figure, since signoff stops on the locked register-file power entry, which names no macro of the top's layout; the flow's own analysis read 2.87% and 2.64% (miss, estimate) | `slice-signoff-4` / `top-finish-4` |
+| Static IR drop, slice / top | 0.5% / 2.5% | 0.547% and 0.579% (miss, estimate, at two register-file clock buffers on one row; 0.431% and 0.437% with one moved two rows down in `slice-irprobe-1`) / no sign-off figure, since signoff's power check stops on the locked register-file power entry when the register files are inside the hardened slices (a tool row in `signoff/pending`); the flow's own analysis stands in and read 2.87% and 2.64% (miss, estimate) | `slice-signoff-4` / `top-finish-4` |
 | Top detailed route | no router marker | 17,913 markers (miss), 76% of them in the 83 tiles of 8 um at 60% of cells and more | `top-droute-7` |
 | Top timing, routed | no negative slack at 1.149 ns | setup -338.3 ps at SS on 205 of 31,029 endpoints, hold -7.9 ps at FF on 10 (miss, on the route above); flat across the hierarchy: setup -397.6 ps at SS and hold -6.4 ps at FF in func, shift met at both corners | `top-signoff-1`, `top-flat-1` |
 
