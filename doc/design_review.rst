@@ -91,15 +91,18 @@ runs record).
      - The split is 0.5% in the slice and 2.5% in the top. Every 16 um pad
        feeds several points on the M9 straps under it, and M8 and M9 are
        sized from measured power.
-     - static IR check at each level (not yet run)
+     - ``signoff`` ir at the slice; at the top the flow's own analysis,
+       while signoff's power check stops on the register files inside the
+       slices
    * - 10
      - About 1,040 nets cross a 45 um strip with about 1,230 usable tracks
        before its own cells, and the north band left 139 um for a 140 um
        slice.
      - medium
      - The strip is about 70 um, H about 390 um and W about 510 um, all
-       reset by the first synthesis and global route.
-     - top global route (not yet run)
+       reset by the first synthesis and global route. The first routed top
+       needed M8 in a 70 um strip, so the strip is now 90 um.
+     - top global and detailed route, ``strip_cuts.py`` on the routed top
    * - 11
      - The top's units need about 6,900 flip-flops and 15,800 cells before
        repeaters, tree and hold buffers, against an estimate of 18,000

@@ -370,6 +370,17 @@ crossing nets therefore need 1,040 / 27 = 38 um, and a 70 um strip leaves
 32 um for the strip's own cells and the slices' sideways wiring. The first
 global route sets the final width.
 
+The first routed top used a 70 um strip and carried part of its buses on
+M8, which the specification keeps for power. Across the busiest cuts of
+that strip, 2,250 to 2,390 routed wires ran on M4, M6 and M8, 370 to 580 of
+them on M8 (``top-strip-cuts-1``). M4 and M6 give 36.5 tracks per um, so
+without M8 the strip is widened to 90 um (3,281 tracks), which the busiest
+cut fills to about three quarters. Signals then route up to M7. The
+global router's range still ends at M8, which is closed to signals,
+because the router closes the top layer of its range over any macro that
+obstructs the layer below it, and with M7 last it closed M7 over the
+slices.
+
 The channels between slices carry no top logic, because M7 crosses the
 slices. Their width is c = (W - 5 S_w) / 6 = 10 um, within the limit of
 12 um.
@@ -392,18 +403,18 @@ Pins
    * - west
      - transformed rays, results
      - 418
-     - 70 um at the strip's west end on M4 and M6
+     - 90 um at the strip's west end on M4 and M6
    * - east
      - final hits
      - 132
-     - 70 um at the strip's east end, above the notch
+     - 90 um at the strip's east end, above the notch
    * - south
      - ring, ``ring_station``, scan
      - 118
      - west leg, reach the strip on M7 over the west row
 
 On 70 um, every second track of M4 and M6 gives 729 + 546 = 1,275 pin
-slots, three times the west edge's 418.
+slots, three times the west edge's 418, and the 90 um strip gives more.
 
 The slice master has all 1,010 of its signal pins on the edge that faces
 the strip, on M3 and M5. On a 90 um edge, every second track gives

@@ -64,9 +64,19 @@ export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW)/pins.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
-# The range ends at M8 so that the global router leaves M7 open over the slices, and M8 gives the strip and the
-# slices a second horizontal layer above M6 (the hook before global routing).
+# Signals route to M7, and M8 and M9 carry the supply mesh. The global router's range still ends at M8, because
+# the router closes the top layer of its range over a macro that obstructs the layer below, which with M7 last
+# closed M7 over the slices; the hook before global routing closes M8 to signals, and the top's detailed route
+# stops at M7 (flow/itq_top/detail_route.tcl).
 export MAX_ROUTING_LAYER = M8
+export ITQ_SIGNAL_TOP_LAYER = M7
+
+# The strip's width
+# On the first routed top, with a 70 um strip, 2,250 to 2,390 wires crossed the middle cuts of the strip on M4,
+# M6 and M8, 370 to 580 of them on M8, against 2,548 tracks of M4 and M6 (flow/scripts/strip_cuts.py on
+# top-droute-7's final DEF, top-strip-cuts-1). Without M8, a 90 um strip gives 3,281 tracks of M4 and M6, so the
+# busiest cut fills about three quarters of them.
+export ITQ_STRIP_WIDTH = 90
 
 # Placement
 # Scan

@@ -74,6 +74,12 @@ detailed_route_debug -snapshot_dir $snapshot_root/run$this_run
 set end_iteration [expr {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] ? $::env(DETAILED_ROUTE_END_ITERATION) : 64}]
 set ::env(DETAILED_ROUTE_ARGS) "-droute_end_iter $end_iteration -verbose 1 -drc_report_iter_step 1"
 
+# Signals stop at the top's signal layer; the layers above carry the supply mesh (flow/itq_top/config.mk)
+if {[info exists ::env(ITQ_SIGNAL_TOP_LAYER)]} {
+  append ::env(DETAILED_ROUTE_ARGS) " -top_routing_layer $::env(ITQ_SIGNAL_TOP_LAYER)"
+  puts "detail_route: signals route up to $::env(ITQ_SIGNAL_TOP_LAYER)"
+}
+
 # The flow repairs antennas after the route and then routes again with the same arguments, up to five times. A
 # run taken up spends its first three iterations keeping the routed nets, so each such round would cost as much
 # as the route itself. A run with a budget below the full one (see TOP_DROUTE_ITERATIONS in flow/top.mk) leaves

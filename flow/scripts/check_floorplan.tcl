@@ -209,10 +209,11 @@ if {$level eq "itq_slice"} {
   puts "Checked the sides of [llength [$block getBTerms]] pins"
 
   # Layers
-  # The range ends at M8, so that the global router leaves M7 open over the slices and the strip and the slices
-  # get a second horizontal layer. The hook before global routing gives M8 its parasitics.
-  expect {$top_layer eq "M8" && [string match *pre_global_route.tcl [setting PRE_GLOBAL_ROUTE_TCL]]} \
-    "routing range ends at M8, with M8's parasitics set by the global route hook ($top_layer)"
+  # Signals route to M7. The global router's range ends at M8, so that the router leaves M7 open over the
+  # slices, and the hook before global routing closes M8 to signals.
+  set signal_layer [setting ITQ_SIGNAL_TOP_LAYER]
+  expect {$signal_layer eq "M7" && $top_layer eq "M8" && [string match *pre_global_route.tcl [setting PRE_GLOBAL_ROUTE_TCL]]} \
+    "signals route to M7 ($signal_layer), the global router's range ends at M8 ($top_layer) with the layer above closed by its hook"
   expect {$highest_supply eq "M9"} "supply mesh reaches M9 ($highest_supply)"
 
   # Scan ports

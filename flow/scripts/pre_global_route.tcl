@@ -5,6 +5,19 @@
 # whole slice used 31% of its resources (slice-grt-1). The placer keeps the platform's setting.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.15
 
+# Close the layers above the top's signal layer, which stay in the range only for the router's sake (see the
+# range in flow/itq_top/config.mk)
+if {[info exists ::env(ITQ_SIGNAL_TOP_LAYER)]} {
+  set itq_tech [[ord::get_db] getTech]
+  set itq_signal_level [[$itq_tech findLayer $::env(ITQ_SIGNAL_TOP_LAYER)] getRoutingLevel]
+  foreach itq_layer [$itq_tech getLayers] {
+    if {[$itq_layer getRoutingLevel] > $itq_signal_level} {
+      set_global_routing_layer_adjustment [$itq_layer getName] 1.0
+      puts "pre_global_route: [$itq_layer getName] closed to signals"
+    }
+  }
+}
+
 # Give the layers above M7 the parasitics that the platform leaves out
 # The top's range ends at M8. The global router blocks the top layer of its range over a macro that obstructs the
 # layer below it, so with the range ending at M7 the slices' M6 obstruction closed M7 over them too: 1,631,713 M7
