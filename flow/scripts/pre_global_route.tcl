@@ -70,14 +70,18 @@ if {$::env(DESIGN_NAME) eq "itq_top" && [info commands itq_repair_timing_helper_
     itq_mend_hold $::env(HOLD_SLACK_MARGIN)
   }
 
-  # A delay cell (HB3xp67) adds about 25 ps at FF and costs about 60 ps of setup at SS (probe on the slice's
-  # global route); where setup has 50 to 80 ps, the smallest delay cell (HB1xp67) goes in instead. On the placed
-  # tree with placement parasitics, three rounds took hold TNS from -4,786 ps to -137.5 ps with 1,831 cells in
-  # 163 s, and left 193 inputs whose setup had less than 80 ps (probe on top-cts-6). insert_buffer needs the detailed placer set up, which the flow's legalization after its
-  # design repair has done, and names of its own, without which it crashes.
+  # A delay cell (HB3xp67) adds about 25 ps at FF and costs about 60 ps of setup at SS (probe on the slice's global
+  # route); where setup has 50 to 80 ps, the smallest delay cell (HB1xp67) goes in instead, and where it has 20 to 50
+  # ps a plain BUFx2. With the 90 um strip, 25 of the hit merge's output registers kept hold slacks down to -7.4 ps
+  # with 21 to 43 ps of setup (top-strip-probe-1); setup can still be won back by the Vt swaps after the route, and
+  # hold at FF cannot. On the placed tree with placement parasitics, three rounds took hold TNS from -4,786 ps to
+  # -137.5 ps with 1,831 cells in 163 s, and left 193 inputs whose setup had less than 80 ps (probe on top-cts-6).
+  # insert_buffer needs the detailed placer set up, which the flow's legalization after its design repair has done,
+  # and names of its own, without which it crashes.
   proc itq_mend_hold {margin} {
     set delay_cell [lindex [get_lib_cells */HB3xp67_ASAP7_75t_L] 0]
     set small_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_L] 0]
+    set buffer_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_L] 0]
     # The slice's only clock pin is clk, which the mend must never delay.
     set slice_inputs [get_pins -of_objects [get_cells -filter "ref_name == itq_slice" *] -filter "direction == input && lib_pin_name != clk"]
     if {[llength $slice_inputs] == 0} {
@@ -99,6 +103,8 @@ if {$::env(DESIGN_NAME) eq "itq_top" && [info commands itq_repair_timing_helper_
           set cell $delay_cell
         } elseif {$setup >= 50.0} {
           set cell $small_cell
+        } elseif {$setup >= 20.0} {
+          set cell $buffer_cell
         } else {
           puts [format "itq mend: %s keeps hold slack %.1f ps, setup slack %.1f ps" [get_full_name $pin] $hold $setup]
           continue
