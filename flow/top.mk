@@ -86,7 +86,7 @@ top-cts: top-place
 top-grt: top-cts
 	$(TOP_STAGE) $(TOP_STAMPS)/grt --result $(TOP_RESULTS_DIR)/5_1_grt.odb \
 	  --run "$(TOP_ORFS) do-5_1_grt" \
-	  $(TOP_STAMPS)/cts $(TOP_SETTINGS) flow/scripts/pre_global_route.tcl
+	  $(TOP_STAMPS)/cts $(TOP_SETTINGS) flow/scripts/pre_global_route.tcl flow/itq_top/notch.tcl
 
 # Route in detail and fill
 # The router's first iteration took 1 hour 44 minutes over the top at 8 threads, against 22 minutes over the

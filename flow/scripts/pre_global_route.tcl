@@ -52,6 +52,20 @@ if {$::env(DESIGN_NAME) eq "itq_top" && [info commands itq_global_route_base] eq
   }
 }
 
+# Keep the top's channel repeaters from crossing a slice sideways, before the route and after the design repair
+# (flow/itq_top/notch.tcl)
+if {$::env(DESIGN_NAME) eq "itq_top" && [info commands itq_repair_design_helper_base] eq ""} {
+  source [file join [file dirname [file normalize [info script]]] .. itq_top notch.tcl]
+  if {[itq_clear_channels [ord::get_db_block]] > 0} {
+    detailed_placement
+  }
+  rename repair_design_helper itq_repair_design_helper_base
+  proc repair_design_helper {args} {
+    itq_repair_design_helper_base {*}$args
+    itq_clear_channels [ord::get_db_block]
+  }
+}
+
 # Repair the top's setup after global routing, and mend its hold with delay cells
 # With buffers only, the flow's hold repair fixed the functional misses and then made no progress on the merges'
 # scan inputs from iteration 520 to 890 (top-grt-4). With the kit's delay cells, and the clock routed on M4 to M7

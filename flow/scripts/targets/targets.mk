@@ -19,7 +19,8 @@ UTILIZATION_MAX_PCT ?= 62
 CHANNEL_MIN_UM ?= 10
 CHANNEL_MAX_UM ?= 12
 EDGE_MIN_UM ?= 5
-# The west leg keeps its spare height along the south edge, so die margins are held only to the strip's 70 um.
+# The west leg keeps its spare height along the south edge (39.4 um with the 90 um strip), so die margins are held
+# only to 70 um.
 EDGE_MAX_UM ?= 70
 PORT_SPREAD_MAX_PS ?= 60
 SLICE_BALANCE_MAX_PS ?= 30
