@@ -590,3 +590,12 @@ Changes after the freeze:
        at the first edges, while the slices' reset still came through
        registers that start at random. The synthesized slice netlist is
        unchanged.
+   * - The result router loads its bus word every cycle, and the skid
+       buffers fill their spare whenever it is empty.
+     - After the top's tree on the 90 um strip (``top-cts-7``), 449 of the
+       497 failing endpoints, down to -90.2 ps, were the words of the
+       result router and of the ray and hit skid buffers, whose load
+       enables came from an input port (the result's slice number,
+       ``ray_out_ready``, ``hit_ready``) through fanouts of 119 to 250.
+       The slices read the bus word only with its valid, and an empty
+       spare is never read.

@@ -49,13 +49,14 @@ module itq_result_router (
     end
   end
 
+  // Load the bus word every cycle, since the slices read it only with its valid
+  // With the word loaded on send, the port's slice number fanned out to 119 enables, and the west-end input ports
+  // missed setup by 90 ps after the top's tree.
   always_ff @(posedge clk) begin
     if (~spare_valid) begin
       spare_data <= result_data;
     end
-    if (send) begin
-      bus_result_data <= {candidate_data[121:114], candidate_data[110:0]};
-    end
+    bus_result_data <= {candidate_data[121:114], candidate_data[110:0]};
   end
 
   // Track result credits per slice

@@ -47,11 +47,14 @@ module itq_skid_buffer #(
     end
   end
 
+  // Fill the spare whenever it is empty, so that only the output word waits for out_ready
+  // With the spare loaded on a held output, the top's ready port fanned out to both words and missed setup by
+  // 90 ps after the tree. An empty spare's word is never read.
   always_ff @(posedge clk) begin
     if (out_load) begin
       out_data <= spare_valid ? spare_data : in_data;
     end
-    if (~out_load & in_fire) begin
+    if (~spare_valid) begin
       spare_data <= in_data;
     end
   end
