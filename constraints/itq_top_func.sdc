@@ -83,9 +83,10 @@ budget_ports $core_outside [expr {0.4 * $clk_period}] {scan_en {scan_in[0]} {sca
 budget_ports $ring_outside $ring_budget {{scan_in[4]}} {{scan_out[4]}}
 
 # Resets
-# rst_n has no budget outside. It is asynchronous, so its external delay would only count the mean clock latency
-# twice against the bound below, which left 190 ps for the wire to the synchronizer once the tree was built.
-budget_ports $core_outside 0 {rst_n} {}
+# rst_n has no budget outside and no clock latency. It is asynchronous, and an external delay at the mean clock
+# arrival would count that latency against the bound below: with the 90 um strip that left 175 ps for the wire to
+# the synchronizer, which missed by 87.4 ps (top-cts-7).
+set_input_delay 0 -clock clk [get_ports rst_n]
 budget_ports $ring_outside $ring_budget {ring_rst_n} {}
 # Bound the raw core reset to its synchronizer by one core period. It asserts asynchronously, and its release is retimed by the synchronizer.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
