@@ -2,7 +2,7 @@
 
 The instance traversal queue sits between the upper-tree and lower-tree traversal units of a GPU ray-tracing core. It bins ray and instance pairs per instance, transforms each batch into the instance's object space with FP32 fused multiply-add pipelines, sends the rays to the lower-tree units, and merges their results into each ray's closest hit. It is built in ASAP7 as a top level (`itq_top`) with eight copies of one hardened slice (`itq_slice`), to be signed off at 870 MHz and taken to 900 MHz by timing ECO.
 
-The design is not signed off. The RTL is frozen at commit `3dba0eb`, with one later change that only simulation reads (`doc/plan.rst`, section RTL freeze), and passes its testbench at both levels. The slice is signed off: routed to GDS from its rebuilt clock tree (`slice-route-6`), its whole `signoff` run ends in SIGNOFF PASS, and its figures are recorded (`slice-signoff-6`). The top is being built again on those views, with a 90 um strip and its signals on M1 to M7 only: a scratch build reached a global route with no overflow and no wire on M8 (`top-strip-probe-1`), and the main build's tree met the slice balance but missed setup by 85.4 ps at its west-end input ports, whose registers it clocks early (`top-cts-7`); its global and detailed route were still running when these figures were written. The first routed top, on a 70 um strip with signals on M8, keeps the sign-off figures below (`top-signoff-1`).
+The design is not signed off. The RTL is frozen at commit `3dba0eb`, with two later changes made for a failing gate-level bench and a timing report (`doc/plan.rst`, section RTL freeze), and passes its testbench at both levels. The slice is signed off: routed to GDS from its rebuilt clock tree (`slice-route-6`), its whole `signoff` run ends in SIGNOFF PASS, and its figures are recorded (`slice-signoff-6`). The top is being built again on those views, with a 90 um strip and its signals on M1 to M7 only: a scratch build reached a global route with no overflow and no wire on M8 (`top-strip-probe-1`), and the main build's tree met the slice balance but missed setup by 85.4 ps at its west-end input ports, whose registers it clocks early (`top-cts-7`); its global and detailed route were still running when these figures were written. The first routed top, on a 70 um strip with signals on M8, keeps the sign-off figures below (`top-signoff-1`).
 
 ![Routed slice](runs/itq_slice_route.png) ![Placed top](runs/itq_top_place.png)
 
@@ -46,7 +46,7 @@ What is closed:
 - A four-state Icarus simulation of the top (`make fourstate`), in which no control output is unknown after reset.
 - The top's placement: after global placement, the directory, the descriptor response datapath and the request side are drawn into boxes of their own, the north pin registers, the response credit count and the request port's skid buffer sit under their pins, and the scan chains are stitched by the final locations (`top-place-20`).
 - The slice from RTL to GDS: scan chains stitched by location, its own clock tree with the register files on the register tree and their clock buffers on rows of their own, routing without markers, a post-route Vt-swap ECO as a step of its finish stage (`flow/scripts/eco_timing.tcl`), and its timing views for the top, written one corner a session from the routed database (`slice-route-6`). Its whole `signoff` run ends in SIGNOFF PASS with 27 checks passed, and `runs/signoff.csv`, which `signoff run --record` writes, holds its figures for later runs (`slice-signoff-6`).
-- RTL freeze at commit `3dba0eb` (`doc/plan.rst`, section RTL freeze). The one change since, for a failing gate-level bench, makes the slice's simulation checks wait for their reset and leaves the synthesized netlist as it was.
+- RTL freeze at commit `3dba0eb` (`doc/plan.rst`, section RTL freeze). Two changes since have a reason each: the slice's simulation checks wait for their reset, for the gate-level bench at the top, and leave the synthesized netlist as it was; the top's result router and skid buffers no longer load their data words under an enable from an input port, for the setup misses after the top's tree (`top-cts-7`, `mutants-10`).
 - The top's floorplan for signals on M1 to M7: a 90 um strip, M8 closed to signals in the global route, and the detailed route stopped at M7 (`top-strip-probe-1`).
 
 What is open, with its reason, stands in `signoff/pending`:
