@@ -61,6 +61,7 @@ if {$resume ne ""} {
   puts "detail_route: removed the wires of [llength $stripped] nets, which the router routes again from their guides"
 } else {
   puts "detail_route: no snapshot of these inputs; routing from 5_1_grt.odb"
+  load_design 5_1_grt.odb 5_1_grt.sdc
 }
 
 puts "detail_route: snapshots of this run go to $snapshot_base/run$this_run"
@@ -74,9 +75,10 @@ detailed_route_debug -snapshot_dir $snapshot_root/run$this_run
 set end_iteration [expr {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] ? $::env(DETAILED_ROUTE_END_ITERATION) : 64}]
 set ::env(DETAILED_ROUTE_ARGS) "-droute_end_iter $end_iteration -verbose 1 -drc_report_iter_step 1"
 
-# Signals stop at the top's signal layer; the layers above carry the supply mesh (flow/itq_top/config.mk)
+# Stop signals at the top's signal layer, since the layers above carry the supply mesh (flow/itq_top/config.mk)
+# The router refuses -top_routing_layer (DRT-0510, top-droute-8) and takes the range from set_routing_layers.
 if {[info exists ::env(ITQ_SIGNAL_TOP_LAYER)]} {
-  append ::env(DETAILED_ROUTE_ARGS) " -top_routing_layer $::env(ITQ_SIGNAL_TOP_LAYER)"
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(ITQ_SIGNAL_TOP_LAYER)
   puts "detail_route: signals route up to $::env(ITQ_SIGNAL_TOP_LAYER)"
 }
 
