@@ -8,7 +8,7 @@ set odb [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$root/build/$level/resu
 set stem [file rootname $odb]
 set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "$stem.sdc"}]
 set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$stem.spef"}]
-set spread_limit [expr {[info exists ::env(PORT_SPREAD_MAX_PS)] ? $::env(PORT_SPREAD_MAX_PS) : 60}]
+set offset_limit [expr {[info exists ::env(PORT_OFFSET_MAX_PS)] ? $::env(PORT_OFFSET_MAX_PS) : 30}]
 set balance_limit [expr {[info exists ::env(SLICE_BALANCE_MAX_PS)] ? $::env(SLICE_BALANCE_MAX_PS) : 30}]
 set failures 0
 
@@ -21,9 +21,9 @@ proc result {name figure limit pass} {
 }
 
 proc give_up {reason} {
-  global level spread_limit
+  global level offset_limit
   puts "clock: $reason"
-  result port_clock_spread_$level missing "<=${spread_limit}ps" 0
+  result port_clock_spread_$level missing "+/-${offset_limit}ps" 0
   exit 1
 }
 
@@ -168,8 +168,8 @@ dict for {clock values} $arrivals {
   set high [tcl::mathfunc::max {*}$ports]
   puts [format "clock: %s %d port registers, insertion %.1f to %.1f ps, mean %.1f ps, %+.1f to %+.1f ps from the mean of all" \
     $clock [llength $ports] $low $high [mean $ports] [expr {$low - $mean}] [expr {$high - $mean}]]
-  result port_clock_spread_${level}_$clock [format %.1fps [expr {$high - $low}]] "<=${spread_limit}ps" \
-    [expr {$high - $low <= $spread_limit}]
+  result port_clock_spread_${level}_$clock [format %+.1f..%+.1fps [expr {$low - $mean}] [expr {$high - $mean}]] \
+    "+/-${offset_limit}ps" [expr {abs($low - $mean) <= $offset_limit && abs($high - $mean) <= $offset_limit}]
 }
 
 # Balance each slice against the top's mean arrival

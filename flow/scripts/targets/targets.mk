@@ -22,7 +22,7 @@ EDGE_MIN_UM ?= 5
 # The west leg keeps its spare height along the south edge (39.4 um with the 90 um strip), so die margins are held
 # only to 70 um.
 EDGE_MAX_UM ?= 70
-PORT_SPREAD_MAX_PS ?= 60
+PORT_OFFSET_MAX_PS ?= 30
 SLICE_BALANCE_MAX_PS ?= 30
 IR_TOTAL_PCT ?= 3.0
 
@@ -64,10 +64,10 @@ targets-channels:
 # Time the port registers at the slow corner of each level
 targets-clock:
 	@status=0; \
-	LEVEL=itq_slice ODB=$(TARGETS_SLICE_ODB) PORT_SPREAD_MAX_PS=$(PORT_SPREAD_MAX_PS) \
+	LEVEL=itq_slice ODB=$(TARGETS_SLICE_ODB) PORT_OFFSET_MAX_PS=$(PORT_OFFSET_MAX_PS) \
 	  $(TARGETS_ORFS) DESIGN_CONFIG=$(TARGETS_ROOT)/flow/itq_slice/config.mk CORNERS=WC \
 	  RUN_LOG_NAME_STEM=clock_arrival run || status=1; \
-	LEVEL=itq_top ODB=$(TARGETS_TOP_ODB) PORT_SPREAD_MAX_PS=$(PORT_SPREAD_MAX_PS) SLICE_BALANCE_MAX_PS=$(SLICE_BALANCE_MAX_PS) \
+	LEVEL=itq_top ODB=$(TARGETS_TOP_ODB) PORT_OFFSET_MAX_PS=$(PORT_OFFSET_MAX_PS) SLICE_BALANCE_MAX_PS=$(SLICE_BALANCE_MAX_PS) \
 	  $(TARGETS_ORFS) DESIGN_CONFIG=$(TARGETS_ROOT)/flow/itq_top/config.mk CORNERS=slow \
 	  RUN_LOG_NAME_STEM=clock_arrival run || status=1; \
 	exit $$status

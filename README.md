@@ -19,7 +19,7 @@ Each figure names the run that made it, as recorded in `runs/README.rst`. Timing
 | Top timing, placed with scan | WNS no worse than -57 ps | -144.3 ps, TNS -1,988 ps with ideal clocks (miss, from the slices' final-hit outputs, whose views hold the slice's clock insertion) | `top-place-25` |
 | Top timing after the clock tree | no negative slack | setup +0.3 ps; hold -10.5 ps, TNS -48.4 ps (miss, left to the global route's mend), with the result router and skid buffers changed (-85.4 ps before, `top-cts-7`) | `top-cts-8` |
 | Top global route | no overflow | 0 with M8 closed to signals in the 90 um strip, M8 empty; setup +0.1 ps after the repair, and -7.5 ps (miss) once the hold mend's 637 delay cells met hold at +4.9 ps | `top-grt-10` |
-| Top clock skew and insertion | port registers within 60 ps of the mean, slices within 30 ps | port registers spread 101.0 ps (miss); slices -0.2 to +22.3 ps | `top-cts-8` |
+| Top clock skew and insertion | port registers and slices within 30 ps of the mean | port registers -62.0 to +39.0 ps about the mean (miss); slices -0.2 to +22.3 ps | `top-cts-8` |
 | Sustained pairs per thousand cycles | at least 850 | 888 | `bench-2`, `+test=workload` |
 | Last result to final hit | at most 10 cycles | 9 | `mutants-9`, `+test=latency` |
 | Line and branch coverage | at least 90% | 100% and 100% at both levels | `mutants-9`, `slice-mutants-5` |
