@@ -17,36 +17,11 @@ if {[regexp {time_unit\s*:\s*"1ns"} $slice_view]} {
   set slice_inside [expr {$slice_inside * 1000.0}]
 }
 set ::itq_slice_inside $slice_inside
-set ::itq_time_scale [expr {[sta::unit_scale time] / 1e-12}]
 set slices {}
 foreach cell [get_cells -hierarchical * -filter "ref_name == itq_slice"] {
   lappend slices [get_full_name $cell]
 }
 set slices [lsort $slices]
-
-proc itq_late_arrival {pin} {
-  set edge [expr {[string match DFFL* [get_property [get_cells -of_objects $pin] ref_name]] ? "fall" : "rise"}]
-  return [expr {$::itq_time_scale * [get_property $pin arrival_max_$edge]}]
-}
-
-proc itq_flop_mean {} {
-  set total 0.0
-  set count 0
-  foreach pin [all_registers -edge_triggered -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] eq "itq_slice"} {
-      continue
-    }
-    set clocks {}
-    foreach clock [get_property $pin clocks] {
-      lappend clocks [get_name $clock]
-    }
-    if {"clk" in $clocks} {
-      set total [expr {$total + [itq_late_arrival $pin]}]
-      incr count
-    }
-  }
-  return [expr {$total / $count}]
-}
 
 proc itq_slice_offset {slice mean} {
   return [expr {$::itq_time_scale * [get_property [get_pins $slice/clk] arrival_max_rise] + $::itq_slice_inside - $mean}]

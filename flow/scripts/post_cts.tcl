@@ -137,8 +137,9 @@ dict for {inst_name pin_names} $macro_pins {
 }
 global_connect
 
-# Delay the early slices at the top
+# Balance the port registers and slices at the top
 if {$::env(DESIGN_NAME) eq "itq_top"} {
+  source [file join [file dirname [info script]] .. itq_top balance_ports.tcl]
   source [file join [file dirname [info script]] .. itq_top balance_slices.tcl]
 }
 
