@@ -2,7 +2,7 @@
 
 The instance traversal queue sits between the upper-tree and lower-tree traversal units of a GPU ray-tracing core. It bins ray and instance pairs per instance, transforms each batch into the instance's object space with FP32 fused multiply-add pipelines, sends the rays to the lower-tree units, and merges their results into each ray's closest hit. It is built in ASAP7 as a top level (`itq_top`) with eight copies of one hardened slice (`itq_slice`), to be signed off at 870 MHz and taken to 900 MHz by timing ECO.
 
-The design is not signed off. The RTL is frozen at commit `3dba0eb`, with two later changes made for a failing gate-level bench and a timing report (`doc/plan.rst`, section RTL freeze), and passes its testbench at both levels. The slice is signed off: routed to GDS from its rebuilt clock tree (`slice-route-6`), its whole `signoff` run ends in SIGNOFF PASS, and its figures are recorded (`slice-signoff-6`). The top is being built again on those views, with a 90 um strip and its signals on M1 to M7 only: a scratch build reached a global route with no overflow and no wire on M8 (`top-strip-probe-1`), and its first main build's tree met the slice balance but missed setup by 85.4 ps at input ports that loaded wide words under their enables (`top-cts-7`). With the result router and the skid buffers changed, the next build met setup after the tree (`top-cts-8`) and routed globally with no overflow and hold met (`top-grt-10`); its detailed route was in its first iteration when these figures were written. The first routed top, on a 70 um strip with signals on M8, keeps the sign-off figures below (`top-signoff-1`).
+The design is not signed off. The RTL is frozen at commit `3dba0eb`, with two later changes made for a failing gate-level bench and a timing report (`doc/plan.rst`, section RTL freeze), and passes its testbench at both levels. The slice is signed off: routed to GDS from its rebuilt clock tree (`slice-route-6`), its whole `signoff` run ends in SIGNOFF PASS, and its figures are recorded (`slice-signoff-6`). The top is being built again on those views, with a 90 um strip and its signals on M1 to M7 only: a scratch build reached a global route with no overflow and no wire on M8 (`top-strip-probe-1`), and its first main build's tree met the slice balance but missed setup by 85.4 ps at input ports that loaded wide words under their enables (`top-cts-7`). With the result router and the skid buffers changed, the next build met setup after the tree (`top-cts-8`) and routed globally with no overflow and hold met (`top-grt-10`). Its detailed route was stopped in its third iteration, with markers falling faster than on the first routed top, when the tree stage took up a hook that delays the early branches holding port registers (`top-droute-9`, `top-cts-10`); the main build is routed again from the tree. The first routed top, on a 70 um strip with signals on M8, keeps the sign-off figures below (`top-signoff-1`).
 
 ![Routed slice](runs/itq_slice_route.png) ![Placed top](runs/itq_top_place.png)
 
@@ -19,7 +19,7 @@ Each figure names the run that made it, as recorded in `runs/README.rst`. Timing
 | Top timing, placed with scan | WNS no worse than -57 ps | -144.3 ps, TNS -1,988 ps with ideal clocks (miss, from the slices' final-hit outputs, whose views hold the slice's clock insertion) | `top-place-25` |
 | Top timing after the clock tree | no negative slack | setup +0.3 ps; hold -10.5 ps, TNS -48.4 ps (miss, left to the global route's mend), with the result router and skid buffers changed (-85.4 ps before, `top-cts-7`) | `top-cts-8` |
 | Top global route | no overflow | 0 with M8 closed to signals in the 90 um strip, M8 empty; setup +0.1 ps after the repair, and -7.5 ps (miss) once the hold mend's 637 delay cells met hold at +4.9 ps | `top-grt-10` |
-| Top clock skew and insertion | port registers and slices within 30 ps of the mean | port registers -62.0 to +39.0 ps about the mean (miss); slices -0.2 to +22.3 ps | `top-cts-8` |
+| Top clock skew and insertion | port registers and slices within 30 ps of the mean | port registers -62.0 to +39.0 ps about the mean (miss), and -28.0 to +38.4 ps with the port register hook (miss, placement estimate); slices -0.2 to +22.3 ps | `top-cts-8`, `top-cts-10` |
 | Sustained pairs per thousand cycles | at least 850 | 888 | `bench-2`, `+test=workload` |
 | Last result to final hit | at most 10 cycles | 9 | `mutants-9`, `+test=latency` |
 | Line and branch coverage | at least 90% | 100% and 100% at both levels | `mutants-9`, `slice-mutants-5` |
@@ -53,8 +53,8 @@ What is open, with its reason, stands in `signoff/pending`:
 
 - Both levels are over their planned cell counts. The cause is storage that has to hold its value, since ASAP7 has no enable flip-flop.
 - Of the ten survivors of the last two mutant draws, one fails a better test, eight change nothing that a port can see, and one changes only the order of lanes on `ray_out`, which the interface leaves free (`runs/README.rst`, section Bench and mutants). The same survivors came back in `mutants-9` and `slice-mutants-5`.
-- The top's clock tree. Its flip-flops are balanced to the slices' registers, 275 ps inside the slices, so their mean insertion is 957 ps, and the port registers spread 101.0 ps about it (`top-cts-8`), against 60 ps. Balancing the port registers and a shorter path from the `clk` pin to the strip's root are the next changes to the tree. Hold after the tree's repair is -10.5 ps.
-- The top's route on the 90 um strip: the first main build's global route left two ring outputs over a slice (`top-grt-9`), which the channel hook (`flow/itq_top/notch.tcl`) now moves apart; the next build's global route has no overflow (`top-grt-10`), and its detailed route had not ended its first iteration when these figures were written.
+- The top's port registers. The top's flip-flops are balanced to the slices' registers, 275 ps inside the slices, at a mean insertion of 957 ps, of which 330 ps lie between the `clk` pin and the strip's root and are common to every register. The port registers sat -62.0 to +39.0 ps about that mean after `top-cts-8`'s tree, against 30 ps either side, and -64.2 to +4.9 ps on the first routed top with its extraction (`top-clock-calib-1`). The tree stage now delays the early branches that hold a port register (`flow/itq_top/balance_ports.tcl`), at no cost in the repair (`top-cts-10`), and its routed figure is still to come. Hold after the tree's repair is -10.5 ps.
+- The top's route on the 90 um strip: the first main build's global route left two ring outputs over a slice (`top-grt-9`), which the channel hook (`flow/itq_top/notch.tcl`) now moves apart; the next build's global route has no overflow (`top-grt-10`), and its detailed route fell from 58,936 markers to 17,063 in two iterations, against 94,649 and 46,824 on the first routed top, before it was stopped for the port register hook (`top-droute-9`). The main build is routed again from the tree stage with the hook.
 - The first routed top (`top-droute-7`, `top-signoff-1`): setup, slew, shorts, routing (its markers and its M8 wires), levels and record stand in `signoff/pending` with their figures, until the next routed top replaces them. Its drc run did not end within its session, so the top has no drc figure yet.
 - The top's power and ir: signoff's power check stops on the register files inside the hardened slices (a tool row); the flow's own drop analysis stands in for the top's IR figure.
 - `make signoff` end to end has not been run.
