@@ -18,7 +18,7 @@ Each figure names the run that made it, as recorded in `runs/README.rst`. Timing
 | Slice timing, placed with scan | WNS no worse than -57 ps | -62.5 ps (miss by 5.5 ps), +0.8 ps after the tree | `slice-place-5`, `slice-cts-3` |
 | Top timing, placed with scan | WNS no worse than -57 ps | -144.3 ps, TNS -1,988 ps with ideal clocks (miss, from the slices' final-hit outputs, whose views hold the slice's clock insertion) | `top-place-25` |
 | Top timing after the clock tree | no negative slack | setup +0.3 ps; hold -10.5 ps, TNS -48.4 ps (miss, left to the global route's mend), with the result router and skid buffers changed (-85.4 ps before, `top-cts-7`) | `top-cts-8` |
-| Top global route | no overflow | 0 with M8 closed to signals in the 90 um strip, M8 empty; setup +0.1 ps after the repair, and -7.5 ps (miss) once the hold mend's 637 delay cells met hold at +4.9 ps | `top-grt-10` |
+| Top global route | no overflow | 0 with M8 closed to signals in the 90 um strip, M8 empty; setup -1.5 ps (miss) and hold +2.4 ps after the hold mend's 717 delay cells, on the tree with the port register hook | `top-grt-11` |
 | Top clock skew and insertion | port registers and slices within 30 ps of the mean | port registers -62.0 to +39.0 ps about the mean (miss), and -28.0 to +38.4 ps with the port register hook (miss, placement estimate); slices -0.2 to +22.3 ps | `top-cts-8`, `top-cts-10` |
 | Sustained pairs per thousand cycles | at least 850 | 888 | `bench-2`, `+test=workload` |
 | Last result to final hit | at most 10 cycles | 9 | `mutants-9`, `+test=latency` |
