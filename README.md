@@ -20,6 +20,7 @@ Each figure names the run that made it, as recorded in `runs/README.rst`. Timing
 | Top timing after the clock tree | no negative slack | setup +0.3 ps; hold -10.5 ps, TNS -48.4 ps (miss, left to the global route's mend), with the result router and skid buffers changed (-85.4 ps before, `top-cts-7`) | `top-cts-8` |
 | Top global route | no overflow | 0 with M8 closed to signals in the 90 um strip, M8 empty; setup -1.5 ps (miss) and hold +2.4 ps after the hold mend's 717 delay cells, on the tree with the port register hook | `top-grt-11` |
 | Top clock skew and insertion | port registers and slices within 30 ps of the mean | port registers -62.0 to +39.0 ps about the mean (miss), and -28.0 to +38.4 ps with the port register hook (miss, placement estimate); slices -0.2 to +22.3 ps | `top-cts-8`, `top-cts-10` |
+| Core clock after the timing ECO | 900 MHz (1.111 ns) at both levels, no negative slack | not run (miss): the ECO has not been started | none |
 | Sustained pairs per thousand cycles | at least 850 | 888 | `bench-2`, `+test=workload` |
 | Last result to final hit | at most 10 cycles | 9 | `mutants-9`, `+test=latency` |
 | Line and branch coverage | at least 90% | 100% and 100% at both levels | `mutants-9`, `slice-mutants-5` |
@@ -57,6 +58,7 @@ What is open, with its reason, stands in `signoff/pending`:
 - The top's route on the 90 um strip: the first main build's global route left two ring outputs over a slice (`top-grt-9`), which the channel hook (`flow/itq_top/notch.tcl`) now moves apart; the next build's global route has no overflow (`top-grt-10`), and its detailed route fell from 58,936 markers to 17,063 in two iterations, against 94,649 and 46,824 on the first routed top, before it was stopped for the port register hook (`top-droute-9`). The main build's route from the tree with the hook left 58,131, 16,566 and 14,119 markers after its first three iterations and was still running when these figures were written (`top-droute-10`).
 - The first routed top (`top-droute-7`, `top-signoff-1`): setup, slew, shorts, routing (its markers and its M8 wires), levels and record stand in `signoff/pending` with their figures, until the next routed top replaces them. Its drc run did not end within its session, so the top has no drc figure yet.
 - The top's power and ir: signoff's power check stops on the register files inside the hardened slices (a tool row); the flow's own drop analysis stands in for the top's IR figure.
+- The timing ECO to 900 MHz has not been started, and nothing in the constraints or the sign-off configurations holds 1.111 ns yet.
 - `make signoff` end to end has not been run.
 
 ## Tools
