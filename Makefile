@@ -21,7 +21,7 @@ include model/model.mk
 SIM_DIR = build/sim
 RTL_FILES = $(sort $(wildcard rtl/*.sv)) rtl/macros/fakeregfile_128x64.sv tb/models/ICGx1_ASAP7_75t_R.sv
 TB_FILES = tb/itq_tb_fp_pkg.sv tb/itq_tb_memory.sv tb/itq_tb.sv
-BENCH_RUNS = basic stalls:1 stalls:2:93 workload latency hitstall smallbatch reopen core_reset ring_reset ring
+BENCH_RUNS = basic stalls:1 stalls:2:93 workload latency hitstall smallbatch reopen core_reset ring_reset ring reset_reads
 
 .PHONY: sim-build sim
 
@@ -104,16 +104,20 @@ floorplan-check-top:
 include flow/slice.mk
 include flow/top.mk
 include tb/fourstate/fourstate.mk
+include tb/handshake/handshake.mk
 include flow/scripts/targets/targets.mk
 
 # Checks of the continuous integration
 # The bench, coverage and mutant checks of both levels run beside the layout steps.
-.PHONY: ci-checks ci-checks-top ci-checks-slice ci-layout ci-slice ci-top ci-fourstate
+.PHONY: ci-checks ci-checks-top ci-checks-slice ci-layout ci-slice ci-top ci-fourstate ci-handshake
 
-ci-checks: ci-checks-top ci-checks-slice ci-layout ci-fourstate
+ci-checks: ci-checks-top ci-checks-slice ci-layout ci-fourstate ci-handshake
 
 ci-fourstate:
 	$(MAKE) fourstate
+
+ci-handshake:
+	$(MAKE) handshake
 
 ci-checks-top:
 	signoff run signoff/itq_top.toml --only lock,design,bench,coverage,mutants -j 3 --out $(CHECKS)/itq_top-ci
@@ -137,7 +141,7 @@ ci-top:
 # judges both levels in both modes, side by side with the project's own checks. The IR split adds the two
 # levels' drops once both runs have ended. Every check runs even when another fails.
 .PHONY: signoff signoff-build signoff-run signoff-slice signoff-top signoff-own \
-  own-targets own-fourstate own-scan-slice own-scan-top own-flat
+  own-targets own-fourstate own-handshake own-scan-slice own-scan-top own-flat
 
 signoff:
 	$(MAKE) --no-print-directory signoff-build
@@ -170,7 +174,7 @@ signoff-top:
 # Run the project's own checks of the final databases, one after another
 signoff-own:
 	@status=0; \
-	for target in own-targets own-fourstate own-scan-slice own-scan-top own-flat; do \
+	for target in own-targets own-fourstate own-handshake own-scan-slice own-scan-top own-flat; do \
 	  echo "own check: $$target"; $(MAKE) --no-print-directory $$target || { echo "own check failed: $$target"; status=1; }; \
 	done; exit $$status
 
@@ -182,6 +186,9 @@ own-targets:
 
 own-fourstate:
 	$(MAKE) --no-print-directory fourstate
+
+own-handshake:
+	$(MAKE) --no-print-directory handshake
 
 own-scan-slice:
 	$(MAKE) --no-print-directory scan-shift-slice SCAN_STAGE=6_final

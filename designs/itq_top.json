@@ -30,7 +30,8 @@
       "+test=reopen",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=ring"
+      "+test=ring",
+      "+test=reset_reads"
     ]
   },
   "spec": ["doc/interface.rst", "doc/plan.rst"],

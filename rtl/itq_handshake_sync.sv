@@ -26,6 +26,7 @@ module itq_handshake_sync #(
   logic             source_request;
   logic [WIDTH-1:0] source_word;
   logic             source_quiet;
+  logic             source_clear;
   logic             acknowledge_seen;
   logic             destination_restart_seen;
   logic             destination_hold_seen;
@@ -37,12 +38,17 @@ module itq_handshake_sync #(
   logic             destination_acknowledge;
   logic             destination_quiet;
   logic             destination_capture;
+  logic             destination_clear;
   logic             request_seen;
   logic             source_restart_seen;
   logic             source_hold_seen;
 
   // Synchronize toward the destination
-  itq_sync_bit request_sync (
+  // The toggles' synchronizers have no reset. A reset asserted within the setup window of an edge could clear
+  // one of them and not the state, and so fake a toggle. Until the link is up again they can only prolong hold.
+  itq_sync_bit #(
+    .RESET (1'b0)
+  ) request_sync (
     .clk      (destination_clk),
     .reset    (destination_reset),
     .data_in  (source_request),
@@ -64,7 +70,9 @@ module itq_handshake_sync #(
   );
 
   // Synchronize toward the source
-  itq_sync_bit acknowledge_sync (
+  itq_sync_bit #(
+    .RESET (1'b0)
+  ) acknowledge_sync (
     .clk      (source_clk),
     .reset    (source_reset),
     .data_in  (destination_acknowledge),
@@ -85,23 +93,26 @@ module itq_handshake_sync #(
     .data_out (destination_hold_seen)
   );
 
-  // A reset on either side restarts the link. The side that was reset raises its restart line until the
-  // other side answers with hold, then lowers it and waits for hold to fall. While a side is quiet it
-  // neither loads nor captures and returns its toggle to 0, so both toggles meet at 0 with no stale
-  // request left in a synchronizer.
-  assign source_quiet = (source_state != LINK_UP) | destination_restart_seen | source_hold;
-  // Block loads at a reset edge too, because the toggle cannot follow there and the destination may
-  // still be capturing the held word.
-  assign source_taken = ~source_reset & ~source_quiet & (source_request == acknowledge_seen);
+  // A reset on either side restarts the link. The side that was reset raises its restart line and keeps its
+  // toggle until the other side answers with hold, then returns the toggle to 0 as it lowers the restart, so
+  // the toggle never moves before the restart is seen. A side that sees the other's restart returns its toggle
+  // to 0 at once. Each side is quiet while it sees a restart or a hold, and holds until the restart and the
+  // toggle it sees are both low, because the two cross in separate synchronizers. A core reset during a
+  // restart can take a stale hold as its answer, which is why the core reset has a minimum gap.
+  assign source_quiet = (source_state != LINK_UP) | destination_restart_seen | source_hold
+                      | destination_hold_seen;
+
+  // Only registered state gates a load, never the reset itself, which is asserted asynchronously
+  assign source_taken = ~source_quiet & (source_request == acknowledge_seen);
+  assign source_clear = (source_state == LINK_RAISED) ? destination_hold_seen : source_quiet;
 
   always_ff @(posedge source_clk) begin
     if (source_reset) begin
       source_state <= LINK_RAISED;
       source_restart <= 1'b1;
       source_hold <= 1'b1;
-      source_request <= 1'b0;
     end else begin
-      source_hold <= destination_restart_seen;
+      source_hold <= destination_restart_seen | (source_hold & acknowledge_seen);
 
       // Step through the restart
       case (source_state)
@@ -119,13 +130,16 @@ module itq_handshake_sync #(
         default: begin
         end
       endcase
+    end
+  end
 
-      // Toggle the request with every new word
-      if (source_quiet) begin
-        source_request <= 1'b0;
-      end else if (source_taken) begin
-        source_request <= ~source_request;
-      end
+  // Toggle the request with every new word. The request has no reset: it keeps its value through a reset
+  // until the destination has answered the restart.
+  always_ff @(posedge source_clk) begin
+    if (source_clear) begin
+      source_request <= 1'b0;
+    end else if (source_taken) begin
+      source_request <= ~source_request;
     end
   end
 
@@ -137,19 +151,18 @@ module itq_handshake_sync #(
     end
   end
 
-  assign destination_quiet = (destination_state != LINK_UP) | source_restart_seen | destination_hold;
+  assign destination_quiet = (destination_state != LINK_UP) | source_restart_seen | destination_hold
+                           | source_hold_seen;
   assign destination_capture = ~destination_quiet & (request_seen != destination_acknowledge);
+  assign destination_clear = (destination_state == LINK_RAISED) ? source_hold_seen : destination_quiet;
 
   always_ff @(posedge destination_clk) begin
     if (destination_reset) begin
       destination_state <= LINK_RAISED;
       destination_restart <= 1'b1;
       destination_hold <= 1'b1;
-      destination_acknowledge <= 1'b0;
-      destination_valid <= 1'b0;
     end else begin
-      destination_hold <= source_restart_seen;
-      destination_valid <= destination_capture;
+      destination_hold <= source_restart_seen | (destination_hold & request_seen);
 
       // Step through the restart
       case (destination_state)
@@ -167,19 +180,31 @@ module itq_handshake_sync #(
         default: begin
         end
       endcase
-
-      // Answer every captured word
-      if (destination_quiet) begin
-        destination_acknowledge <= 1'b0;
-      end else if (destination_capture) begin
-        destination_acknowledge <= ~destination_acknowledge;
-      end
     end
   end
 
+  // Answer every captured word. The acknowledge has no reset, for the same reason as the request.
+  always_ff @(posedge destination_clk) begin
+    if (destination_clear) begin
+      destination_acknowledge <= 1'b0;
+    end else if (destination_capture) begin
+      destination_acknowledge <= ~destination_acknowledge;
+    end
+  end
+
+  // Land the word with its acknowledge, also at the edge at which a reset is asserted
+  always_ff @(posedge destination_clk) begin
+    destination_valid <= destination_capture;
+  end
+
+  // The captured word reads 0 while this side is in reset and while the source restarts, so it never shows
+  // a word from before a reset of either side, nor its contents at power-up. A capture at the edge at which
+  // the reset is asserted still lands, so that the word and its acknowledge agree.
   always_ff @(posedge destination_clk) begin
     if (destination_capture) begin
       destination_data <= source_word;
+    end else if (destination_reset | source_restart_seen) begin
+      destination_data <= '0;
     end
   end
 

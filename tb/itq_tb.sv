@@ -1505,6 +1505,120 @@ module itq_tb;
     drain("ring reset age");
   endtask
 
+  // Latest ring edge after a ring reset at which status and counters read current again
+  localparam int STATUS_CURRENT_EDGE = 11;
+
+  // Read status and counters while the core is held in reset, every read must give 0
+  task automatic expect_zero_reads(input string phase, input int ring_cycles);
+    logic [31:0] data;
+    longint start;
+    int reads;
+    start = ring_cycle;
+    reads = 0;
+    while (ring_cycle - start < ring_cycles) begin
+      for (int address = 3; address < 7; address++) begin
+        ring_read(7'(address), data);
+        reads = reads + 1;
+        if (data != 0) begin
+          fail($sformatf("%s: register %0d reads %0d (%h) at ring cycle %0d, expected 0", phase, address, data, data,
+                         ring_cycle - start));
+        end
+      end
+    end
+    $display("progress: %s, %0d reads of status and counters gave 0", phase, reads);
+  endtask
+
+  // Status and counter reads during a core reset, and after both resets with the core still held
+  task automatic test_reset_reads();
+    logic [31:0] data;
+    int responses;
+    int current_edge;
+    $display("progress: reset reads, traffic before the core reset");
+    configure(2, 2);
+    set_stalls(0);
+    lower_auto = 1;
+    result_delay_min = 1;
+    result_delay_max = 20;
+    for (int id = 0; id < 12; id++) begin
+      claim_ray(id);
+      queue_pair(id, line_of(0));
+    end
+    send_result({11'd2000, 1'b0, 110'd0}, 0);
+    for (int id = 0; id < 12; id++) begin
+      queue_end(id);
+    end
+    drain("reset reads");
+    ring_expect(7'h04, 32'd12, "PAIR_COUNT before the core reset");
+    check_registers();
+
+    // Hold the core in reset and read from its 5th ring edge to about 60 ring cycles after it began
+    @(negedge ring_clk);
+    $display("progress: reset reads, core reset at cycle %0d", cycle);
+    rst_n = 0;
+    repeat (4) @(negedge ring_clk);
+    expect_zero_reads("core held in reset", 56);
+
+    // Reset both domains, then release the ring alone and read from its 3rd edge on
+    $display("progress: reset reads, both domains reset, ring released first");
+    ring_rst_n = 0;
+    repeat (6) @(negedge ring_clk);
+    ring_rst_n = 1;
+    expect_zero_reads("ring released, core held in reset", 60);
+
+    // Release the core and run traffic again
+    clear_totals();
+    generation = generation + 1;
+    rst_n = 1;
+    wait_cycles(10);
+    ring_expect(7'h01, 32'd32, "FILL_THRESHOLD after both resets");
+    traffic_defaults();
+    traffic_rays = 40;
+    run_traffic();
+    drain("reset reads");
+    check_registers();
+
+    // Reset the ring alone and read HIT_COUNT at every edge from the 3rd after the release
+    $display("progress: reset reads, ring reset alone");
+    ring_background_percent = 0;
+    ring_manual = 1;
+    @(negedge ring_clk);
+    ring_in_valid = 0;
+    repeat (3) @(negedge ring_clk);
+    ring_rst_n = 0;
+    repeat (5) @(negedge ring_clk);
+    ring_rst_n = 1;
+    repeat (2) @(negedge ring_clk);
+    ring_in_valid = 1;
+    ring_in_data = {2'd0, station, 7'h06, 32'd0};
+    responses = ring_responses;
+    current_edge = 0;
+    for (int edge_count = 3; edge_count < 40; edge_count++) begin
+      @(negedge ring_clk);
+      if (ring_responses == responses) begin
+        continue;
+      end
+      responses = ring_responses;
+      data = ring_last_response[31:0];
+
+      // The mirror reads 0 until the first status word lands, then the core's count
+      if (current_edge == 0 && data == 32'(hits_accepted)) begin
+        current_edge = edge_count - 1;
+      end
+      else if (data != (current_edge == 0 ? 32'd0 : 32'(hits_accepted))) begin
+        fail($sformatf("HIT_COUNT reads %0d at ring edge %0d after a ring reset, expected %0d", data,
+                       edge_count - 1, current_edge == 0 ? 0 : hits_accepted));
+      end
+    end
+    ring_in_valid = 0;
+    ring_manual = 0;
+    ring_background_percent = 30;
+    $display("progress: reset reads, HIT_COUNT current from ring edge %0d after the release", current_edge);
+    if (current_edge == 0 || current_edge > STATUS_CURRENT_EDGE) begin
+      fail($sformatf("HIT_COUNT was not current by ring edge %0d after a ring reset", STATUS_CURRENT_EDGE));
+    end
+    check_registers();
+  endtask
+
   // Register access
   task automatic test_ring();
     logic [31:0] data;
@@ -1690,6 +1804,7 @@ module itq_tb;
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       "ring": test_ring();
+      "reset_reads": test_reset_reads();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
