@@ -46,8 +46,10 @@ runs record).
        72 cycles against a descriptor round trip of about 150, and the
        block fell to about 0.6 pairs per cycle.
      - medium
-     - The next descriptor is requested when its batch closes, so 17 pairs
-       hide 140 cycles. ``FILL_THRESHOLD`` defaults to 32 and
+     - A batch's descriptor is requested when the batch leaves the batch
+       FIFO for a free buffer. A buffer is freed when the last pair of its
+       batch ends its third pass, so 21 pairs hide 140 cycles.
+       ``FILL_THRESHOLD`` defaults to 32 and
        ``AGE_LIMIT`` to 1,024 cycles. The workload has 16 instances and 16
        or more pairs per ray, with a goal of 850 pairs per thousand cycles.
      - ``+test=workload``, ``+test=smallbatch`` records its rate

@@ -292,7 +292,8 @@ Descriptor fetch
 ----------------
 
 ``desc_req_addr`` is ``{desc_line, 6'b0}``. The block has at most 16
-requests outstanding. Every request gets exactly two response beats.
+requests outstanding. Every request gets exactly two response beats. The
+two beats of a response need not be in consecutive cycles.
 Responses must return in request order, and beats of different responses
 must not interleave.
 
@@ -658,13 +659,14 @@ The data field of a write done carries no information.
    * - 0x00
      - ``CONTROL``
      - 1
-     - [0] enable. With 0 the directory accepts no pairs or ray ends
-       (``pair_ready`` 0), and launches and results go on.
+     - [0] enable. With 0, ``pair_ready`` is 0, so no new pairs or ray
+       ends are taken. Those already taken are accepted, and launches and
+       results go on.
    * - 0x01
      - ``FILL_THRESHOLD``
      - 32
      - [7:0]. A write of 0 is stored as 1, and a value above 128 acts as
-       128.
+       128 and reads back as written.
    * - 0x02
      - ``AGE_LIMIT``
      - 64
@@ -674,7 +676,8 @@ The data field of a write done carries no information.
      - ``ERROR_STATUS``
      - 0
      - [0] ``COUNT_OVERFLOW``, [1] ``IDLE_RESULT``, [2] ``MALFORMED``.
-       Sticky. A write of 1 clears a bit.
+       Sticky. A write of 1 clears a bit. An error that arrives as a clear
+       takes effect stays set.
    * - 0x04
      - ``PAIR_COUNT``
      - 0
@@ -704,8 +707,8 @@ mask of ``ERROR_STATUS``) belongs to the ring domain. It crosses to the
 core whole, one word after the other, and a new transfer starts as soon as
 the previous one completes. Status and counters belong to the core and are
 mirrored into the ring domain in the same way. A read of them answers at
-once with a value a few ring cycles old, so a read just after a clear can
-still show the bit.
+once with a value at most 7 ring cycles old, so a read just after a clear
+can still show the bit.
 
 Resets
 ======
@@ -716,7 +719,9 @@ clock. The link partners on ``clk`` share the core reset. ``rst_n`` must be
 held low for at least 8 rising edges of ``clk``. The relays and the slices
 take the core reset through registers of their own, so a shorter pulse
 can leave them out of step, and a credit returned in the cycle that the
-reset began can then be counted twice.
+reset began can then be counted twice. Once released, ``rst_n`` must stay
+high for at least 20 rising edges of ``ring_clk`` before it is asserted
+again, so that the register link has restarted.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -728,12 +733,19 @@ reset began can then be counted twice.
      - The directory, the slices, ``ERROR_STATUS`` and the counters clear.
        Rays in flight are lost and nothing from before the reset leaves
        after it. ``pair_ready`` stays 0 until the next configuration word
-       arrives. The ring registers keep their values.
+       arrives. The ring registers keep their values. From the 5th rising
+       edge of ``ring_clk`` after ``rst_n`` falls, until the core's first
+       status transfer after the reset, reads of ``ERROR_STATUS`` and the
+       counters return 0.
    * - ring
      - The ring registers return to their reset values, which reach the
        core with the next transfer. ``ERROR_STATUS`` and the counters in
        the core are unchanged, and so is the traffic on ``clk``. Packets in
-       the node are lost.
+       the node are lost. A clear of ``ERROR_STATUS`` that has not reached
+       the core when the reset begins is lost. From the 3rd rising edge of
+       ``ring_clk`` after ``ring_rst_n`` rises, reads of ``ERROR_STATUS``
+       and the counters return 0 until the first status transfer lands.
+       From the 11th edge on they return the core's values again.
 
 Packets presented at the first 2 rising edges of ``ring_clk`` after
 ``ring_rst_n`` rises are lost, and ``ring_out_valid`` stays 0 for them. A

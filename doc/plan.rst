@@ -86,6 +86,21 @@ at the pin before use. Every flip-flop that holds control state is reset.
 Data-only flip-flops and the SRAMs are not, because a 256-bit valid vector
 in flip-flops marks the idle hit-state records.
 
+The request and acknowledge toggles of ``itq_handshake_sync`` and their
+synchronizers are not reset. A side that is reset raises its restart line
+and keeps its toggle until the other side answers with hold, then returns
+the toggle to 0 as it lowers the restart. A side that sees the other's
+restart returns its toggle to 0 at once. Each side is quiet while it sees
+a restart or a hold, and it holds until it sees both the restart and the
+toggle low, because the two lines cross in separate synchronizers. Only
+registered state gates a load or a capture, because the synchronized reset
+is asserted asynchronously and could otherwise load part of a word. The
+captured word reads 0 while its own side is in reset and while the source
+restarts. A core reset during the restart that follows the previous one
+can take a stale hold as its answer and land a status word twice, so the
+interface asks for 20 ring cycles between a release of ``rst_n`` and the
+next reset.
+
 A clock gate would otherwise block a synchronous reset, so
 ``itq_clock_gate`` forces its clock on while its domain's reset is
 asserted.
@@ -160,14 +175,16 @@ appended before the close is applied.
 Descriptor fetcher
 ------------------
 
-The slice has two descriptor buffers. While the transform works on the
-current batch, the fetcher requests the next batch's descriptor as soon as
-that batch leaves the batch FIFO for the free buffer. A slice spends 9
-cycles on a pair, and the round trip is the memory latency plus about 10
-cycles of the block's own path. A batch of n pairs therefore hides a memory
-latency L when 9 n >= L + 10, so 17 pairs hide 140 cycles. Shorter batches
-leave the pipelines idle, which is why ``FILL_THRESHOLD`` defaults to 32
-and ``AGE_LIMIT`` to 64 ticks (1,024 cycles).
+The slice has two descriptor buffers, used in turn. The fetcher requests a
+batch's descriptor as soon as the batch leaves the batch FIFO for a free
+buffer. A buffer is freed only when the last pair of its batch ends its
+third pass, up to 36 cycles after that pair starts, and the request for the
+batch after next waits for it. A slice spends 9 cycles on a pair. The wait
+for the buffer and the block's own path add about 45 cycles to the memory
+latency. A batch of n pairs therefore hides a memory latency L when
+9 n >= L + 45, so 21 pairs hide 140 cycles. Shorter batches leave the
+pipelines idle, which is why ``FILL_THRESHOLD`` defaults to 32 and
+``AGE_LIMIT`` to 64 ticks (1,024 cycles).
 
 Transform
 ---------
@@ -235,7 +252,7 @@ the slice's output registers directly, as at the top's ports.
    * - ``in_desc_valid``, ``in_desc_data``
      - in
      - 1, 128
-     - descriptor beats: row 0, row 1, row 2, then ``{instance, root}``
+     - descriptor beats: row 0, row 1, row 2, then ``{instance, root}`` in bits 53:0
    * - ``out_queue_credit``, ``out_batch_credit``, ``out_rayop_credit``, ``out_result_credit``
      - out
      - 1 each
@@ -243,7 +260,7 @@ the slice's output registers directly, as at the top's ports.
    * - ``out_error``
      - out
      - 3
-     - pulses of ``COUNT_OVERFLOW``, ``IDLE_RESULT`` and ``MALFORMED``
+     - pulses of ``COUNT_OVERFLOW``, ``IDLE_RESULT`` and ``MALFORMED``, one pulse per event
    * - ``desc_req_valid``, ``desc_req_line``, ``desc_req_ready``
      - out, out, in
      - 1, 34, 1
@@ -293,8 +310,13 @@ flip-flop, because ASAP7 has no enable flip-flop.
 
 Once the tree is built, a gate is clocked ahead of its flip-flops by the
 delay of the tree below it (about 150 ps in the slice), and its enable needs
-about 90 ps of setup. A slice port's ready input therefore drives the
-enable multiplexers of its output word, never a gate. At the top,
+about 90 ps of setup. ``fhit_ready`` and ``desc_req_ready`` therefore
+drive the enable multiplexers of their output words. ``ray_ready`` drives
+the enable (``~ray_valid | ray_ready``) of the clock gate in front of the
+289-bit ray output word, so it must meet that gate's early clock and setup.
+The word then loads the head of the ray buffer at every edge at which the
+output register can load, complete or not, which is harmless because
+``ray_data`` is read only with ``ray_valid``. At the top,
 ``ray_out_ready``, ``hit_ready`` and ``desc_req_ready`` each load only the
 output register of a skid buffer beside their pins. The merges and the
 request arbiter behind them see a registered ready, and the merges load
@@ -599,3 +621,7 @@ Changes after the freeze:
        ``ray_out_ready``, ``hit_ready``) through fanouts of 119 to 250.
        The slices read the bus word only with its valid, and an empty
        spare is never read.
+   * - The word handshakes restart as section Resets describes.
+     - Status reads during a core reset gave stale values, and a ring
+       reset could land a held configuration word twice
+       (``+test=reset_reads``, ``make handshake``).
