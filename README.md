@@ -43,11 +43,12 @@ What is closed:
 
 - The specification (`doc/interface.rst`, `doc/plan.rst`) and the review table (`doc/design_review.rst`), whose rows each name the bench run or flow run that covers them.
 - The Python reference model (`model/itq_model.py`), bit-exact for the transform and the merge, with its tests, and two Murphi models of the completion protocol and the hit-state pipeline (`make model`).
-- The full-size RTL of both levels. All eleven runs of the top-level testbench pass, the slice is tested where it stands through the top's bench, the mutation checks pass at both levels, and `signoff`'s coverage check passes at both levels in CI.
+- The full-size RTL of both levels. All twelve runs of the top-level testbench pass, the slice is tested where it stands through the top's bench, the mutation checks pass at both levels, and `signoff`'s coverage check passes at both levels in CI (`mutants-12` at the top).
 - A four-state Icarus simulation of the top (`make fourstate`), in which no control output is unknown after reset.
+- A testbench of the register link's word handshake alone (`make handshake`), at both clock ratios and with each synchronized line in turn resolving an edge late. No word lands twice, no error bit set after a landing is lost, no word counts as taken unless it landed or the source restarted, and the captured word reads 0 while the source is in reset (`handshake-1`).
 - The top's placement: after global placement, the directory, the descriptor response datapath and the request side are drawn into boxes of their own, the north pin registers, the response credit count and the request port's skid buffer sit under their pins, and the scan chains are stitched by the final locations (`top-place-20`).
 - The slice from RTL to GDS: scan chains stitched by location, its own clock tree with the register files on the register tree and their clock buffers on rows of their own, routing without markers, a post-route Vt-swap ECO as a step of its finish stage (`flow/scripts/eco_timing.tcl`), and its timing views for the top, written one corner a session from the routed database (`slice-route-6`). Its whole `signoff` run ends in SIGNOFF PASS with 27 checks passed, and `runs/signoff.csv`, which `signoff run --record` writes, holds its figures for later runs (`slice-signoff-6`).
-- RTL freeze at commit `3dba0eb` (`doc/plan.rst`, section RTL freeze). Two changes since have a reason each: the slice's simulation checks wait for their reset, for the gate-level bench at the top, and leave the synthesized netlist as it was; the top's result router and skid buffers no longer load their data words under an enable from an input port, for the setup misses after the top's tree (`top-cts-7`, `mutants-10`).
+- RTL freeze at commit `3dba0eb` (the plan, section RTL freeze). Three changes since have a reason each: the slice's simulation checks wait for their reset, for the gate-level bench at the top, and leave the synthesized netlist as it was; the top's result router and skid buffers no longer load their data words under an enable from an input port, for the setup misses after the top's tree (`top-cts-7`, `mutants-10`); and the word handshakes of the register link restart without landing a word twice and clear the status mirror while the core is in reset, for two faults that `+test=reset_reads` and `make handshake` show on the frozen RTL (`reset-reads-1`, `handshake-1`).
 - The top's floorplan for signals on M1 to M7: a 90 um strip, M8 closed to signals in the global route, and the detailed route stopped at M7 (`top-strip-probe-1`).
 
 What is open, with its reason, stands in `signoff/pending`:
@@ -58,6 +59,7 @@ What is open, with its reason, stands in `signoff/pending`:
 - The top's route on the 90 um strip: the first main build's global route left two ring outputs over a slice (`top-grt-9`), which the channel hook (`flow/itq_top/notch.tcl`) now moves apart; the next build's global route has no overflow (`top-grt-10`), and its detailed route fell from 58,936 markers to 17,063 in two iterations, against 94,649 and 46,824 on the first routed top, before it was stopped for the port register hook (`top-droute-9`). The main build's route from the tree with the hook left 58,131, 16,566 and 14,119 markers after its first three iterations and was still running when these figures were written (`top-droute-10`).
 - The first routed top (`top-droute-7`, `top-signoff-1`): setup, slew, shorts, routing (its markers and its M8 wires), levels and record stand in `signoff/pending` with their figures, until the next routed top replaces them. Its drc run did not end within its session, so the top has no drc figure yet.
 - The top's power and ir: signoff's power check stops on the register files inside the hardened slices (a tool row); the flow's own drop analysis stands in for the top's IR figure.
+- The register link needs 20 ring cycles between a release of `rst_n` and the next core reset (the interface, section Resets). Without that gap, the handshake testbench's soak still lands a status word twice on 7 of 9 seeds, since a core reset during the link's restart can take a stale answer (`handshake-1`).
 - The timing ECO to 900 MHz has not been started, and nothing in the constraints or the sign-off configurations holds 1.111 ns yet.
 - `make signoff` end to end has not been run.
 
@@ -69,7 +71,7 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 
     make test
 
-This compares the locked limits with their copies and runs the model's tests. The continuous integration (`.ci/run`) runs it first, then, side by side, the `signoff` lock, design, bench, coverage and mutant checks of both levels, the four-state simulation, the slice flow through placement with its floorplan check and scan shift simulation, and the early sign-off checks of both levels.
+This compares the locked limits with their copies and runs the model's tests. The continuous integration (`.ci/run`) runs it first, then, side by side, the `signoff` lock, design, bench, coverage and mutant checks of both levels, the four-state simulation, the handshake testbench, the slice flow through placement with its floorplan check and scan shift simulation, and the early sign-off checks of both levels.
 
 | Target | What it does |
 |---|---|
@@ -77,6 +79,7 @@ This compares the locked limits with their copies and runs the model's tests. Th
 | `make bench` | `signoff` lock, design and bench checks at both levels |
 | `make mutants` | `signoff` mutation checks at both levels, 5 to 15 minutes each |
 | `make fourstate` | four-state reset simulation of the top in Icarus |
+| `make handshake` | testbench of the register link's word handshake in Icarus, with skewed synchronizers and random resets |
 | `make slice-place` | slice synthesis, floorplan, global placement with scan and the resizer, with its report and picture |
 | `make slice-route` | the slice's clock tree, global and detailed routing, fill, final reports and GDS |
 | `make slice-abstract` | the slice's LEF and one Liberty view a corner, from the routed database |
