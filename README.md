@@ -2,7 +2,7 @@
 
 The instance traversal queue sits between the upper-tree and lower-tree traversal units of a GPU ray-tracing core. It bins ray and instance pairs per instance, transforms each batch into the instance's object space with FP32 fused multiply-add pipelines, sends the rays to the lower-tree units, and merges their results into each ray's closest hit. It is built in ASAP7 as a top level (`itq_top`) with eight copies of one hardened slice (`itq_slice`), to be signed off at 870 MHz and taken to 900 MHz by timing ECO.
 
-The design is not signed off. The RTL is frozen at commit `3dba0eb`, with two later changes made for a failing gate-level bench and a timing report (`doc/plan.rst`, section RTL freeze), and passes its testbench at both levels. The slice is signed off: routed to GDS from its rebuilt clock tree (`slice-route-6`), its whole `signoff` run ends in SIGNOFF PASS, and its figures are recorded (`slice-signoff-6`). The top is being built again on those views, with a 90 um strip and its signals on M1 to M7 only: a scratch build reached a global route with no overflow and no wire on M8 (`top-strip-probe-1`), and its first main build's tree met the slice balance but missed setup by 85.4 ps at input ports that loaded wide words under their enables (`top-cts-7`). With the result router and the skid buffers changed, the next build met setup after the tree (`top-cts-8`) and routed globally with no overflow and hold met (`top-grt-10`). Its detailed route was stopped in its third iteration, with markers falling faster than on the first routed top, when the tree stage took up a hook that delays the early branches holding port registers (`top-droute-9`, `top-cts-10`). The main build, routed again from that tree, has no global overflow and meets hold after its global route (`top-grt-11`), and its detailed route was in its fourth iteration when these figures were written (`top-droute-10`). The first routed top, on a 70 um strip with signals on M8, keeps the sign-off figures below (`top-signoff-1`).
+The design is not signed off. The RTL is frozen at commit `3dba0eb`, with three later changes, each with its reason (the plan, section RTL freeze), and passes its testbench at both levels. The slice is signed off: routed to GDS from its rebuilt clock tree (`slice-route-6`), its whole `signoff` run ends in SIGNOFF PASS, and its figures are recorded (`slice-signoff-6`). The top is being built again on those views, with a 90 um strip and its signals on M1 to M7 only: a scratch build reached a global route with no overflow and no wire on M8 (`top-strip-probe-1`), and its first main build's tree met the slice balance but missed setup by 85.4 ps at input ports that loaded wide words under their enables (`top-cts-7`). With the result router and the skid buffers changed, the next build met setup after the tree (`top-cts-8`) and routed globally with no overflow and hold met (`top-grt-10`). Its detailed route was stopped in its third iteration, with markers falling faster than on the first routed top, when the tree stage took up a hook that delays the early branches holding port registers (`top-droute-9`, `top-cts-10`). The main build, routed again from that tree, has no global overflow and meets hold after its global route (`top-grt-11`), and its detailed route was in its fourth iteration when these figures were written (`top-droute-10`). The first routed top, on a 70 um strip with signals on M8, keeps the sign-off figures below (`top-signoff-1`).
 
 ![Routed slice](runs/itq_slice_route.png) ![Placed top](runs/itq_top_place.png)
 
