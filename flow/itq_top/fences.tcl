@@ -218,22 +218,35 @@ proc itq_fence_pull {block strip_left strip_right strip_low strip_high band_low 
       set high_y $band_high
     }
     set low_x [expr {min(max($median_x - $width / 2, $strip_left), $strip_right - $width)}]
-    for {set pass 0} {$pass < 2 && $anchor eq ""} {incr pass} {
-      foreach placed $boxes {
+
+    # Take the free stretch of the strip nearest the cells' median
+    # Pushing the box off each box it met in turn could swing between two neighbours and find no room although a
+    # stretch of the strip was free (the request fence on the repaired register block).
+    if {$anchor eq ""} {
+      set free {}
+      set start $strip_left
+      foreach placed [lsort -real -index 0 $boxes] {
         lassign $placed other_low other_high
-        if {$low_x < $other_high && $low_x + $width > $other_low} {
-          if {$median_x >= ($other_low + $other_high) / 2 && $other_high + $width <= $strip_right} {
-            set low_x $other_high
-          } else {
-            set low_x [expr {$other_low - $width}]
-          }
+        if {$other_low - $start >= $width} {
+          lappend free [list $start $other_low]
         }
+        set start [expr {max($start, $other_high)}]
       }
-    }
-    foreach placed $boxes {
-      lassign $placed other_low other_high
-      if {$anchor eq "" && ($low_x < $other_high && $low_x + $width > $other_low || $low_x < $strip_left)} {
+      if {$strip_right - $start >= $width} {
+        lappend free [list $start $strip_right]
+      }
+      if {[llength $free] == 0} {
         utl::error FLW 932 "fence $name finds no room beside the other fences"
+      }
+      set best_distance ""
+      foreach stretch $free {
+        lassign $stretch free_low free_high
+        set candidate [expr {min(max($median_x - $width / 2, $free_low), $free_high - $width)}]
+        set distance [expr {abs($candidate + $width / 2 - $median_x)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best_distance $distance
+          set low_x $candidate
+        }
       }
     }
     set high_x [expr {$low_x + $width}]
