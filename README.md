@@ -2,7 +2,7 @@
 
 The instance traversal queue sits between the upper-tree and lower-tree traversal units of a GPU ray-tracing core. It bins ray and instance pairs per instance, transforms each batch into the instance's object space with FP32 fused multiply-add pipelines, sends the rays to the lower-tree units, and merges their results into each ray's closest hit. It is built in ASAP7 as a top level (`itq_top`) with eight copies of one hardened slice (`itq_slice`), to be signed off at 870 MHz and taken to 900 MHz by timing ECO.
 
-The design is not signed off. The RTL is frozen at commit `3dba0eb`, with three later changes, each with its reason (the plan, section RTL freeze), and passes its testbench at both levels. The slice is signed off: routed to GDS from its rebuilt clock tree (`slice-route-6`), its whole `signoff` run ends in SIGNOFF PASS, and its figures are recorded (`slice-signoff-6`). The top is being built again on those views, with a 90 um strip and its signals on M1 to M7 only: a scratch build reached a global route with no overflow and no wire on M8 (`top-strip-probe-1`), and its first main build's tree met the slice balance but missed setup by 85.4 ps at input ports that loaded wide words under their enables (`top-cts-7`). With the result router and the skid buffers changed, the next build met setup after the tree (`top-cts-8`) and routed globally with no overflow and hold met (`top-grt-10`). Its detailed route was stopped in its third iteration, with markers falling faster than on the first routed top, when the tree stage took up a hook that delays the early branches holding port registers (`top-droute-9`, `top-cts-10`). The main build, routed again from that tree, has no global overflow and meets hold after its global route (`top-grt-11`), and its detailed route was in its fourth iteration when these figures were written (`top-droute-10`). The first routed top, on a 70 um strip with signals on M8, keeps the sign-off figures below (`top-signoff-1`).
+The design is not signed off. The RTL is frozen at commit `3dba0eb`, with three later changes, each with its reason (the plan, section RTL freeze), and passes its testbench at both levels. The slice is signed off: built again from synthesis to GDS in an empty build folder, it gives the same route and figures as before (`slice-route-7`), and its whole `signoff` run ends in SIGNOFF PASS (`slice-signoff-7`; figures recorded in `slice-signoff-6`). The top is being built again from synthesis on the repaired register crossings, with a 90 um strip and its signals on M1 to M7 only. Its tree meets setup and hold, but with 6,511 hold buffers, most of them on scan hops from gated words to the late port registers (`top-cts-12`), and its global route has no overflow, with setup at -5.4 ps and hold at -20.6 ps after the hold mend (`top-grt-12`). Its detailed route (`top-droute-11`) was running when these figures were written, and the finish stage, the Vt-swap ECO, the GDS and the top's sign-off are still to run on it. No layout of the top on the repaired RTL is routed yet, so the routed top figures below still come from the first routed top, on a 70 um strip with signals on M8 and the RTL before the change (`top-signoff-1`).
 
 ![Routed slice](runs/itq_slice_route.png) ![Placed top](runs/itq_top_place.png)
 
@@ -12,14 +12,14 @@ Each figure names the run that made it, as recorded in `runs/README.rst`. Timing
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Slice timing, routed | no negative slack at 1.149 ns | setup +15.4 ps at SS after nine RVT to LVT swaps (estimate, SRAM paths); hold +12.0 ps at FF | `slice-signoff-5` |
+| Slice timing, routed | no negative slack at 1.149 ns | setup +15.4 ps at SS after nine RVT to LVT swaps (estimate, SRAM paths); hold +12.0 ps at FF | `slice-signoff-7` |
 | Slice routing and DRC | no router marker, no antenna violation, DRC clean | pass | `slice-signoff-5` |
 | Slice power | stated in the sign-off configuration | 74.3 mW (estimate) | `slice-signoff-5` |
 | Slice timing, placed with scan | WNS no worse than -57 ps | -62.5 ps (miss by 5.5 ps), +0.8 ps after the tree | `slice-place-5`, `slice-cts-3` |
 | Top timing, placed with scan | WNS no worse than -57 ps | -144.3 ps, TNS -1,988 ps with ideal clocks (miss, from the slices' final-hit outputs, whose views hold the slice's clock insertion) | `top-place-25` |
-| Top timing after the clock tree | no negative slack | setup +0.3 ps; hold -10.5 ps, TNS -48.4 ps (miss, left to the global route's mend), with the result router and skid buffers changed (-85.4 ps before, `top-cts-7`) | `top-cts-8` |
-| Top global route | no overflow | 0 with M8 closed to signals in the 90 um strip, M8 empty; setup -1.5 ps (miss) and hold +2.4 ps after the hold mend's 717 delay cells, on the tree with the port register hook | `top-grt-11` |
-| Top clock skew and insertion | port registers and slices within 30 ps of the mean | port registers -62.0 to +39.0 ps about the mean (miss), and -28.0 to +38.4 ps with the port register hook (miss, placement estimate); slices -0.2 to +22.3 ps | `top-cts-8`, `top-cts-10` |
+| Top timing after the clock tree | no negative slack | setup +0.4 ps; hold met with its 15 ps margin after 6,511 hold buffers (214 in `top-cts-11`, before the register crossing change), 5,974 of them on scan inputs | `top-cts-12` |
+| Top global route | no overflow | 0 after 10 extra iterations, with M8 closed to signals in the 90 um strip, M8 empty; setup -5.4 ps and hold -20.6 ps after the hold mend's 1,448 delay cells (miss) | `top-grt-12` |
+| Top clock skew and insertion | port registers and slices within 30 ps of the mean | port registers -18.6 to +37.0 ps about the mean (miss, M5 estimate at the tree); slices -7.2 to +29.7 ps with the platform's estimate | `top-cts-12` |
 | Core clock after the timing ECO | 900 MHz (1.111 ns) at both levels, no negative slack | not run (miss): the ECO has not been started | none |
 | Sustained pairs per thousand cycles | at least 850 | 888 | `bench-2`, `+test=workload` |
 | Last result to final hit | at most 10 cycles | 9 | `mutants-9`, `+test=latency` |
@@ -34,7 +34,7 @@ Each figure names the run that made it, as recorded in `runs/README.rst`. Timing
 | L outline, notch of the bounding box | 40% of W, 45% of H | 40.0% and 45.0% of 533.09 x 567.81 um, with the 90 um strip | `top-place-26` |
 | Channels between slices | at most 12 um | 11.664 um | `top-place-3` |
 | Static IR drop, slice / top | 0.5% / 2.5% | 0.416% and 0.435% (estimate) / no sign-off figure, since signoff's power check stops on the locked register-file power entry when the register files are inside the hardened slices (a tool row in `signoff/pending`); the flow's own analysis stands in and read 2.87% and 2.64% on the first routed top (miss, estimate) | `slice-signoff-5` / `top-finish-4` |
-| Top detailed route | no router marker, signals on M1 to M7 | 17,913 markers and 4,579 nets on M8 on the first routed top (miss); on the 90 um strip 14,119 markers after three iterations, with the route still running when these figures were written | `top-droute-7`, `top-droute-10` |
+| Top detailed route | no router marker, signals on M1 to M7 | 17,913 markers and 4,579 nets on M8 on the first routed top (miss); on the repaired RTL the route was running when these figures were written | `top-droute-7`, `top-droute-11` |
 | Top timing, routed | no negative slack at 1.149 ns | setup -338.3 ps at SS on 205 of 31,029 endpoints, hold -7.9 ps at FF on 10 (miss, on the first routed top); flat across the hierarchy: setup -397.6 ps at SS and hold -6.4 ps at FF in func, shift met at both corners | `top-signoff-1`, `top-flat-1` |
 
 Figures that involve an SRAM path rest on the kit's typical-only SRAM model and are estimates.
@@ -55,8 +55,9 @@ What is open, with its reason, stands in `signoff/pending`:
 
 - Both levels are over their planned cell counts. The cause is storage that has to hold its value, since ASAP7 has no enable flip-flop.
 - Of the ten survivors of the last two mutant draws, one fails a better test, eight change nothing that a port can see, and one changes only the order of lanes on `ray_out`, which the interface leaves free (`runs/README.rst`, section Bench and mutants). The same survivors came back in `mutants-9` and `slice-mutants-5`.
-- The top's port registers. The top's flip-flops are balanced to the slices' registers, 275 ps inside the slices, at a mean insertion of 957 ps, of which 330 ps lie between the `clk` pin and the strip's root and are common to every register. The port registers sat -62.0 to +39.0 ps about that mean after `top-cts-8`'s tree, against 30 ps either side, and -64.2 to +4.9 ps on the first routed top with its extraction (`top-clock-calib-1`). The tree stage now delays the early branches that hold a port register (`flow/itq_top/balance_ports.tcl`), at no cost in the repair (`top-cts-10`), and its routed figure is still to come. Hold after the tree's repair is -10.5 ps.
-- The top's route on the 90 um strip: the first main build's global route left two ring outputs over a slice (`top-grt-9`), which the channel hook (`flow/itq_top/notch.tcl`) now moves apart; the next build's global route has no overflow (`top-grt-10`), and its detailed route fell from 58,936 markers to 17,063 in two iterations, against 94,649 and 46,824 on the first routed top, before it was stopped for the port register hook (`top-droute-9`). The main build's route from the tree with the hook left 58,131, 16,566 and 14,119 markers after its first three iterations and was still running when these figures were written (`top-droute-10`).
+- The top's port registers. The top's flip-flops are balanced to the slices' registers, 275 ps inside the slices. The tree stage delays the early branches that hold a port register (`flow/itq_top/balance_ports.tcl`), and on the repaired RTL's tree the port registers sit -18.6 to +37.0 ps about the flip-flop mean with the M5 estimate, against 30 ps either side (`top-cts-12`). The first routed top read -64.2 to +4.9 ps with its extraction (`top-clock-calib-1`), so the routed figure will decide.
+- The top's tree on the repaired RTL needed 6,511 hold buffers, against 214 on the RTL before. The scan chains snake through rows, so words behind the merges' clock gates feed the scan inputs of port registers clocked up to 130 ps later. Chains grouped by clock net cut the buffers to 2,096 in a scratch build, but that tree spread the flip-flops and port registers wider (`top-scan-probe-1`), so the spread of the tree between placements is the next thing to study (`runs/README.rst`, section Top on the repaired register crossings).
+- The top's route on the 90 um strip: the global route on the repaired RTL has no overflow after 10 extra iterations, with setup -5.4 ps and hold -20.6 ps after the hold mend (`top-grt-12`). Its detailed route (`top-droute-11`) was running when these figures were written. On the RTL before the change, a route from the tree with the port register hook left 58,131, 16,566 and 14,119 markers after its first three iterations before its session ended (`top-droute-10`).
 - The first routed top (`top-droute-7`, `top-signoff-1`): setup, slew, shorts, routing (its markers and its M8 wires), levels and record stand in `signoff/pending` with their figures, until the next routed top replaces them. Its drc run did not end within its session, so the top has no drc figure yet.
 - The top's power and ir: signoff's power check stops on the register files inside the hardened slices (a tool row); the flow's own drop analysis stands in for the top's IR figure.
 - The register link needs 20 ring cycles between a release of `rst_n` and the next core reset (the interface, section Resets). Without that gap, the handshake testbench's soak still lands a status word twice on 7 of 9 seeds, since a core reset during the link's restart can take a stale answer (`handshake-1`).
