@@ -19,7 +19,7 @@ Each figure names the run that made it, as recorded in `runs/README.rst`. Timing
 | Top timing, placed with scan | WNS no worse than -57 ps | -144.3 ps, TNS -1,988 ps with ideal clocks (miss, from the slices' final-hit outputs, whose views hold the slice's clock insertion) | `top-place-25` |
 | Top timing after the clock tree | no negative slack | setup +0.4 ps; hold met with its 15 ps margin after 6,511 hold buffers (214 in `top-cts-11`, before the register crossing change), 5,974 of them on scan inputs | `top-cts-12` |
 | Top global route | no overflow | 0 after 10 extra iterations, with M8 closed to signals in the 90 um strip, M8 empty; setup -5.4 ps and hold -20.6 ps after the hold mend's 1,448 delay cells (miss) | `top-grt-12` |
-| Top clock skew and insertion | port registers and slices within 30 ps of the mean | port registers -18.6 to +37.0 ps about the mean (miss, M5 estimate at the tree); slices -7.2 to +29.7 ps with the platform's estimate | `top-cts-12` |
+| Top clock skew and insertion | port registers and slices within 30 ps of the mean | port registers on `clk` -19.6 to +42.0 ps about the flip-flop mean (miss), on `ring_clk` -4.2 to +6.6 ps; slices -5.4 to +33.4 ps (slices 0 and 5 miss by 3.4 and 1.6 ps); the tree's database with placement parasitics | `top-targets-2` |
 | Core clock after the timing ECO | 900 MHz (1.111 ns) at both levels, no negative slack | not run (miss): the ECO has not been started | none |
 | Sustained pairs per thousand cycles | at least 850 | 888 | `bench-2`, `+test=workload` |
 | Last result to final hit | at most 10 cycles | 9 | `mutants-9`, `+test=latency` |
@@ -55,7 +55,7 @@ What is open, with its reason, stands in `signoff/pending`:
 
 - Both levels are over their planned cell counts. The cause is storage that has to hold its value, since ASAP7 has no enable flip-flop.
 - Of the ten survivors of the last two mutant draws, one fails a better test, eight change nothing that a port can see, and one changes only the order of lanes on `ray_out`, which the interface leaves free (`runs/README.rst`, section Bench and mutants). The same survivors came back in `mutants-9` and `slice-mutants-5`.
-- The top's port registers. The top's flip-flops are balanced to the slices' registers, 275 ps inside the slices. The tree stage delays the early branches that hold a port register (`flow/itq_top/balance_ports.tcl`), and on the repaired RTL's tree the port registers sit -18.6 to +37.0 ps about the flip-flop mean with the M5 estimate, against 30 ps either side (`top-cts-12`). The first routed top read -64.2 to +4.9 ps with its extraction (`top-clock-calib-1`), so the routed figure will decide.
+- The top's port registers. The top's flip-flops are balanced to the slices' registers, 275 ps inside the slices. The tree stage delays the early branches that hold a port register (`flow/itq_top/balance_ports.tcl`), and on the repaired RTL's tree the port registers sit -19.6 to +42.0 ps about the flip-flop mean, against 30 ps either side, and two slices miss their 30 ps by 3.4 and 1.6 ps (`top-targets-2`). The first routed top read -64.2 to +4.9 ps with its extraction (`top-clock-calib-1`), so the routed figure will decide.
 - The top's tree on the repaired RTL needed 6,511 hold buffers, against 214 on the RTL before. The scan chains snake through rows, so words behind the merges' clock gates feed the scan inputs of port registers clocked up to 130 ps later. Chains grouped by clock net cut the buffers to 2,096 in a scratch build, but that tree spread the flip-flops and port registers wider (`top-scan-probe-1`), so the spread of the tree between placements is the next thing to study (`runs/README.rst`, section Top on the repaired register crossings).
 - The top's route on the 90 um strip: the global route on the repaired RTL has no overflow after 10 extra iterations, with setup -5.4 ps and hold -20.6 ps after the hold mend (`top-grt-12`). Its detailed route (`top-droute-11`) was running when these figures were written. On the RTL before the change, a route from the tree with the port register hook left 58,131, 16,566 and 14,119 markers after its first three iterations before its session ended (`top-droute-10`).
 - The first routed top (`top-droute-7`, `top-signoff-1`): setup, slew, shorts, routing (its markers and its M8 wires), levels and record stand in `signoff/pending` with their figures, until the next routed top replaces them. Its drc run did not end within its session, so the top has no drc figure yet.
