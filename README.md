@@ -34,7 +34,7 @@ Each figure names the run that made it, as recorded in `runs/README.rst`. Timing
 | L outline, notch of the bounding box | 40% of W, 45% of H | 40.0% and 45.0% of 533.09 x 567.81 um, with the 90 um strip | `top-place-26` |
 | Channels between slices | at most 12 um | 11.664 um | `top-place-3` |
 | Static IR drop, slice / top | 0.5% / 2.5% | 0.416% and 0.435% (estimate) / no sign-off figure, since signoff's power check stops on the locked register-file power entry when the register files are inside the hardened slices (a tool row in `signoff/pending`); the flow's own analysis stands in and read 2.87% and 2.64% on the first routed top (miss, estimate) | `slice-signoff-5` / `top-finish-4` |
-| Top detailed route | no router marker, signals on M1 to M7 | 17,913 markers and 4,579 nets on M8 on the first routed top (miss); on the repaired RTL the route was running when these figures were written | `top-droute-7`, `top-droute-11` |
+| Top detailed route | no router marker, signals on M1 to M7 | 17,913 markers and 4,579 nets on M8 on the first routed top (miss); on the repaired RTL 60,268 markers after the first iteration, with the route still running when these figures were written | `top-droute-7`, `top-droute-11` |
 | Top timing, routed | no negative slack at 1.149 ns | setup -338.3 ps at SS on 205 of 31,029 endpoints, hold -7.9 ps at FF on 10 (miss, on the first routed top); flat across the hierarchy: setup -397.6 ps at SS and hold -6.4 ps at FF in func, shift met at both corners | `top-signoff-1`, `top-flat-1` |
 
 Figures that involve an SRAM path rest on the kit's typical-only SRAM model and are estimates.
@@ -57,7 +57,7 @@ What is open, with its reason, stands in `signoff/pending`:
 - Of the ten survivors of the last two mutant draws, one fails a better test, eight change nothing that a port can see, and one changes only the order of lanes on `ray_out`, which the interface leaves free (`runs/README.rst`, section Bench and mutants). The same survivors came back in `mutants-9` and `slice-mutants-5`.
 - The top's port registers. The top's flip-flops are balanced to the slices' registers, 275 ps inside the slices. The tree stage delays the early branches that hold a port register (`flow/itq_top/balance_ports.tcl`), and on the repaired RTL's tree the port registers sit -19.6 to +42.0 ps about the flip-flop mean, against 30 ps either side, and two slices miss their 30 ps by 3.4 and 1.6 ps (`top-targets-2`). The first routed top read -64.2 to +4.9 ps with its extraction (`top-clock-calib-1`), so the routed figure will decide.
 - The top's tree on the repaired RTL needed 6,511 hold buffers, against 214 on the RTL before. The scan chains snake through rows, so words behind the merges' clock gates feed the scan inputs of port registers clocked up to 130 ps later. Chains grouped by clock net cut the buffers to 2,096 in a scratch build, but that tree spread the flip-flops and port registers wider (`top-scan-probe-1`), so the spread of the tree between placements is the next thing to study (`runs/README.rst`, section Top on the repaired register crossings).
-- The top's route on the 90 um strip: the global route on the repaired RTL has no overflow after 10 extra iterations, with setup -5.4 ps and hold -20.6 ps after the hold mend (`top-grt-12`). Its detailed route (`top-droute-11`) was running when these figures were written. On the RTL before the change, a route from the tree with the port register hook left 58,131, 16,566 and 14,119 markers after its first three iterations before its session ended (`top-droute-10`).
+- The top's route on the 90 um strip: the global route on the repaired RTL has no overflow after 10 extra iterations, with setup -5.4 ps and hold -20.6 ps after the hold mend (`top-grt-12`). Its detailed route (`top-droute-11`) left 60,268 markers after its first iteration and was running when these figures were written. On the RTL before the change, a route from the tree with the port register hook left 58,131, 16,566 and 14,119 markers after its first three iterations before its session ended (`top-droute-10`).
 - The first routed top (`top-droute-7`, `top-signoff-1`): setup, slew, shorts, routing (its markers and its M8 wires), levels and record stand in `signoff/pending` with their figures, until the next routed top replaces them. Its drc run did not end within its session, so the top has no drc figure yet.
 - The top's power and ir: signoff's power check stops on the register files inside the hardened slices (a tool row); the flow's own drop analysis stands in for the top's IR figure.
 - The register link needs 20 ring cycles between a release of `rst_n` and the next core reset (the interface, section Resets). Without that gap, the handshake testbench's soak still lands a status word twice on 7 of 9 seeds, since a core reset during the link's restart can take a stale answer (`handshake-1`).
