@@ -15,7 +15,7 @@ TOP_ORFS = $(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory \
   DONT_USE_CELLS='$(TOP_DONT_USE)'
 
 .PHONY: top-provisional top-pins top-synth top-floorplan top-place top-report top-picture top-clean top-sources \
-  top-cts top-grt top-droute top-finish top-eco top-route
+  top-cts top-grt top-droute top-finish top-eco-hold top-eco top-route
 
 # Write the stand-in slice views and SDC
 top-provisional: $(TOP_PROVISIONAL)/itq_slice.lef
@@ -122,9 +122,18 @@ TOP_SLICE_GDS = build/itq_slice/results/asap7/itq_slice/base/6_final.gds
 
 top-finish: top-droute
 	$(TOP_STAGE) $(TOP_STAMPS)/finish --result $(TOP_RESULTS_DIR)/6_final.odb --result $(TOP_RESULTS_DIR)/6_final.gds \
-	  --run "$(TOP_ORFS) do-finish && $(MAKE) -C $(TOP_ROOT) --no-print-directory top-eco && \
+	  --run "$(TOP_ORFS) do-finish && $(MAKE) -C $(TOP_ROOT) --no-print-directory top-eco-hold top-eco && \
 	    $(TOP_ORFS) ADDITIONAL_GDS=$(TOP_ROOT)/$(TOP_SLICE_GDS) GDS_ALLOW_EMPTY='fake.*' do-gds" \
-	  $(TOP_STAMPS)/droute $(TOP_SETTINGS) flow/itq_top/final_report.tcl flow/scripts/eco_timing.tcl $(TOP_SLICE_GDS)
+	  $(TOP_STAMPS)/droute $(TOP_SETTINGS) flow/itq_top/final_report.tcl flow/scripts/eco_hold.tcl flow/scripts/eco_timing.tcl \
+	  $(TOP_SLICE_GDS)
+
+# Hold ECO on the routed top, a step of its finish stage ahead of the Vt swaps
+# The global route's mend stops after three rounds and left hold misses at FF (top-grt-15), so the routed top's
+# inputs short of hold get delay cells, which are placed and routed in the filled database; the flow's final
+# report then writes 6_final.* again, where the step inserted any. The router runs on the route's thread count.
+top-eco-hold:
+	$(TOP_ORFS) NUM_CORES=$(TOP_DROUTE_CORES) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=6_1_eco_hold
+	test "$$(cat $(TOP_ROOT)/$(TOP_RESULTS_DIR)/6_eco_hold.count)" = 0 || $(TOP_ORFS) do-6_report
 
 # Timing ECO on the routed top, a step of its finish stage, as on the slice
 # The swaps are chosen on the final extraction at both corners and made in the filled database, from which the
