@@ -57,7 +57,7 @@ What is open, with its reason, stands in `signoff/pending`:
 - Of the ten survivors of the last two mutant draws, one fails a better test, eight change nothing that a port can see, and one changes only the order of lanes on `ray_out`, which the interface leaves free (`runs/README.rst`, section Bench and mutants). The same survivors came back in `mutants-9` and `slice-mutants-5`.
 - The top's port registers. The top's flip-flops are balanced to the slices' registers, 275 ps inside the slices. The tree stage delays the early branches that hold a port register (`flow/itq_top/balance_ports.tcl`), and on the repaired RTL's latest tree the port registers sit -26.6 to +41.6 ps about the flip-flop mean, against 30 ps either side: 40 ray port output registers on eight leaves of the strip's register tree are late, which the hook cannot mend, since it only delays early branches. The slices sit within their 30 ps there (`top-targets-4`). The first routed top read -64.2 to +4.9 ps with its extraction (`top-clock-calib-1`), so the routed figure will decide.
 - The top's tree on the repaired RTL needed 7,783 hold buffers (`top-cts-13`), and 5,897 after the grid's change (`top-cts-14`), against 214 on the RTL before; 142 of the 151 worst endpoints that the repair's log names are scan inputs. The chain order is not the main cause: only 1,528 of 13,171 scan hops capture more than 10 ps after they launch (`top-scan-probe-2`). The likely cause, not yet confirmed by a path report, is the derate on each leaf's own branch of the tree, which a hop between two leaves keeps, against the 15 ps hold margin (`runs/README.rst`, section Top on the slice's real abstract).
-- The top's route on the 90 um strip. The global route on the repaired RTL has no overflow (`top-grt-15`, whose hold mend left -18.4 ps), but no detailed route of the top has converged: `top-droute-14` left 53,745, 14,634 and 11,971 markers after its first three iterations, most of them on M2 and M3, where the cells' pins are reached, and the busiest tiles inside the directory's box at the strip's middle. There 3,455 nets cross one vertical line of the strip, and their guides fill 80% of M4's and 65% of M2's tracks across it before any derating (`top-cutline-1`, `flow/scripts/cut_lines.py`); most are the merges' words from the slices to their one multiplexer each, which come with the RTL, and the directory's own nets. Derating M2 and M3 further left 1,643 overflowing gcells in the same place (`top-grt-16`), and the platform's 25% left overflow too (`top-grt-13`). A taller strip is the change left to judge: the 120 um probe (`top-strip-probe-2`) also changed the derating, and its tree grew past repair, while a 110 um strip on its own kept the tree's mean at 929.8 ps (889.1 ps on 90 um), put the port registers within -9.6 to +28.6 ps of it, and ended its hold repair at -8.9 ps with 407 hold buffers, against 5,897 on the 90 um strip (`top-strip-probe-3`); its global route had no overflow after five extra iterations of its first pass, with setup at -157.1 ps before the repair that follows, which was still running when these figures were written (`runs/README.rst`, section The strip's middle as a cut line).
+- The top's route on the 90 um strip. The global route on the repaired RTL has no overflow (`top-grt-15`, whose hold mend left -18.4 ps), but no detailed route of the top has converged: `top-droute-14` left 53,745, 14,634 and 11,971 markers after its first three iterations, most of them on M2 and M3, where the cells' pins are reached, and the busiest tiles inside the directory's box at the strip's middle. There 3,455 nets cross one vertical line of the strip, and their guides fill 80% of M4's and 65% of M2's tracks across it before any derating (`top-cutline-1`, `flow/scripts/cut_lines.py`); most are the merges' words from the slices to their one multiplexer each, which come with the RTL, and the directory's own nets. Derating M2 and M3 further left 1,643 overflowing gcells in the same place (`top-grt-16`), and the platform's 25% left overflow too (`top-grt-13`). A taller strip is the change left to judge: the 120 um probe (`top-strip-probe-2`) also changed the derating, and its tree grew past repair, while a 110 um strip on its own kept the tree's mean at 929.8 ps (889.1 ps on 90 um), put the port registers within -9.6 to +28.6 ps of it, and ended its hold repair at -8.9 ps with 407 hold buffers, against 5,897 on the 90 um strip (`top-strip-probe-3`); its global route had no overflow after five extra iterations of its first pass, and its setup repair took setup from -157.1 to -9.7 ps; the hold mend after it was still running when these figures were written (`runs/README.rst`, section The strip's middle as a cut line).
 - The top's hold after routing. The global route's mend stops after three rounds and left -18.4 ps at FF (`top-grt-15`). The top's finish stage now mends hold on the routed, extracted database with delay cells, which it places and routes (`flow/scripts/eco_hold.tcl`), ahead of the Vt swaps; it has run only on a copy of the routed slice, where it routed its cells to no marker (`slice-eco-hold-probe-1`), and not yet on the top.
 - The first routed top (`top-droute-7`, `top-signoff-1`): setup, slew, shorts, routing (its markers and its M8 wires), levels and record stand in `signoff/pending` with their figures, until the next routed top replaces them. Its drc run did not end within its session, so the top has no drc figure yet.
 - The top's power and ir: signoff's power check stops on the register files inside the hardened slices (a tool row); the flow's own drop analysis stands in for the top's IR figure.
