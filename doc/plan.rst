@@ -396,12 +396,23 @@ The first routed top used a 70 um strip and carried part of its buses on
 M8, which the specification keeps for power. Across the busiest cuts of
 that strip, 2,250 to 2,390 routed wires ran on M4, M6 and M8, 370 to 580 of
 them on M8 (``top-strip-cuts-1``). M4 and M6 give 36.5 tracks per um, so
-without M8 the strip is widened to 90 um (3,281 tracks), which the busiest
+without M8 the strip was widened to 90 um (3,281 tracks), which the busiest
 cut fills to about three quarters. Signals then route up to M7. The
 global router's range still ends at M8, which is closed to signals,
 because the router closes the top layer of its range over any macro that
 obstructs the layer below it, and with M7 last it closed M7 over the
 slices.
+
+With the register crossings repaired, the detailed route of the 90 um
+strip stalled near 12,000 markers, most of them on M2 and M3 at the
+strip's middle. There 3,455 nets cross one vertical line, mostly the
+merges' words on their way from the eight slices to one multiplexer each
+and the directory's own nets, and the global route's guides filled 80% of
+M4's tracks across the strip before any derating (``top-cutline-1``).
+Derating M2 further moved that demand nowhere (``top-grt-16``). The strip
+is therefore 110 um: at the same line 3,563 nets fill 70% of M4's and 52%
+of M2's tracks (``top-cutline-2``), and the clock tree's mean insertion
+grew by 41 ps (``top-strip-probe-3``).
 
 The channels between slices carry no top logic, because M7 crosses the
 slices. Their width is c = (W - 5 S_w) / 6 = 10 um, within the limit of
@@ -425,18 +436,18 @@ Pins
    * - west
      - transformed rays, results
      - 418
-     - 90 um at the strip's west end on M4 and M6
+     - 110 um at the strip's west end on M4 and M6
    * - east
      - final hits
      - 132
-     - 90 um at the strip's east end, above the notch
+     - 110 um at the strip's east end, above the notch
    * - south
      - ring, ``ring_station``, scan
      - 118
      - west leg, reach the strip on M7 over the west row
 
 On 70 um, every second track of M4 and M6 gives 729 + 546 = 1,275 pin
-slots, three times the west edge's 418, and the 90 um strip gives more.
+slots, three times the west edge's 418, and the 110 um strip gives more.
 
 The slice master has all 1,010 of its signal pins on the edge that faces
 the strip, on M3 and M5. On a 90 um edge, every second track gives

@@ -75,8 +75,12 @@ export ITQ_SIGNAL_TOP_LAYER = M7
 # On the first routed top, with a 70 um strip, 2,250 to 2,390 wires crossed the middle cuts of the strip on M4,
 # M6 and M8, 370 to 580 of them on M8, against 2,548 tracks of M4 and M6 (flow/scripts/strip_cuts.py on
 # top-droute-7's final DEF, top-strip-cuts-1). Without M8, a 90 um strip gives 3,281 tracks of M4 and M6, so the
-# busiest cut fills about three quarters of them.
-export ITQ_STRIP_WIDTH = 90
+# busiest cut fills about three quarters of them. On the RTL with the repaired register crossings, the detailed
+# route of the 90 um strip stalled near 12,000 markers, most of them on M2 and M3 at the strip's middle, where the
+# global route's guides filled 80% of M4's tracks across the strip and derating M2 further left overflow
+# (top-cutline-1, top-grt-16). A 110 um strip brings that to 70% (top-cutline-2) without lengthening the tree
+# (top-strip-probe-3).
+export ITQ_STRIP_WIDTH = 110
 
 # Placement
 # Scan

@@ -19,7 +19,7 @@ UTILIZATION_MAX_PCT ?= 62
 CHANNEL_MIN_UM ?= 10
 CHANNEL_MAX_UM ?= 12
 EDGE_MIN_UM ?= 5
-# The west leg keeps its spare height along the south edge (39.4 um with the 90 um strip), so die margins are held
+# The west leg keeps its spare height along the south edge (55.6 um with the 110 um strip), so die margins are held
 # only to 70 um.
 EDGE_MAX_UM ?= 70
 PORT_OFFSET_MAX_PS ?= 30

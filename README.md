@@ -2,7 +2,7 @@
 
 The instance traversal queue sits between the upper-tree and lower-tree traversal units of a GPU ray-tracing core. It bins ray and instance pairs per instance, transforms each batch into the instance's object space with FP32 fused multiply-add pipelines, sends the rays to the lower-tree units, and merges their results into each ray's closest hit. It is built in ASAP7 as a top level (`itq_top`) with eight copies of one hardened slice (`itq_slice`), to be signed off at 870 MHz and taken to 900 MHz by timing ECO.
 
-The design is not signed off. The RTL is frozen at commit `3dba0eb`, with three later changes, each with its reason (the plan, section RTL freeze), and passes its testbench at both levels. The slice is signed off: built again from synthesis to GDS in an empty build folder, it gives the same route and figures as before (`slice-route-7`), and its whole `signoff` run ends in SIGNOFF PASS (`slice-signoff-7`; figures recorded in `slice-signoff-6`). The top is being built again from synthesis on the repaired register crossings, with a 90 um strip and its signals on M1 to M7 only. A first rebuild in an empty build folder had synthesized the top before the slice's views existed and kept the stand-in slice abstract through its route; synthesis now counts the slice's views among its inputs (`runs/README.rst`, section The stand-in abstract in the rebuilt top). On the real abstract the tree met hold with 7,783 hold buffers and read -75.7 ps of setup on the path to `scan_out[1]` (`top-cts-13`), and the global route has no overflow, with setup at +0.6 ps and hold at +15.0 ps after its repair and hold mend (`top-grt-14`). Its detailed route (`top-droute-12`) left 15,421 markers after two iterations, half of them in the columns of the M7 strap pairs, where the grid's via stacks from the M2 rails landed 0.5 um wide on M3 to M6 every 0.54 um. The stacks now have two cuts a level. Built again from its floorplan with them, the top's global route has no overflow, with setup at -1.4 ps and hold at -18.4 ps after its repair and hold mend (`top-grt-15`, miss). Its detailed route (`top-droute-14`) left 11,971 markers after three iterations and was stopped, since every route of the top so far has stalled between 14,000 and 21,000 markers: at the strip's middle the global route's guides fill 80% of M4's tracks across the strip before any derating (`top-cutline-1`), and derating M2 and M3 further left overflow there (`top-grt-16`). The finish stage, the ECOs, GDS and sign-off have not run on the repaired RTL. No layout of the top on the repaired RTL is routed yet, so the routed top figures below still come from the first routed top, on a 70 um strip with signals on M8 and the RTL before the change (`top-signoff-1`).
+The design is not signed off. The RTL is frozen at commit `3dba0eb`, with three later changes, each with its reason (the plan, section RTL freeze), and passes its testbench at both levels. The slice is signed off: built again from synthesis to GDS in an empty build folder, it gives the same route and figures as before (`slice-route-7`), and its whole `signoff` run ends in SIGNOFF PASS (`slice-signoff-7`; figures recorded in `slice-signoff-6`). The top is being built again from synthesis on the repaired register crossings, with a 110 um strip and its signals on M1 to M7 only. A first rebuild in an empty build folder had synthesized the top before the slice's views existed and kept the stand-in slice abstract through its route; synthesis now counts the slice's views among its inputs (`runs/README.rst`, section The stand-in abstract in the rebuilt top). On the real abstract the tree met hold with 7,783 hold buffers and read -75.7 ps of setup on the path to `scan_out[1]` (`top-cts-13`), and the global route has no overflow, with setup at +0.6 ps and hold at +15.0 ps after its repair and hold mend (`top-grt-14`). Its detailed route (`top-droute-12`) left 15,421 markers after two iterations, half of them in the columns of the M7 strap pairs, where the grid's via stacks from the M2 rails landed 0.5 um wide on M3 to M6 every 0.54 um. The stacks now have two cuts a level. Built again from its floorplan with them, the top's global route has no overflow, with setup at -1.4 ps and hold at -18.4 ps after its repair and hold mend (`top-grt-15`, miss). Its detailed route (`top-droute-14`) left 11,971 markers after three iterations and was stopped, since every route of the top so far has stalled between 14,000 and 21,000 markers: at the strip's middle the global route's guides fill 80% of M4's tracks across the strip before any derating (`top-cutline-1`), and derating M2 and M3 further left overflow there (`top-grt-16`). The strip is now 110 um. Built again from synthesis on it, the top's global route has no overflow, with setup at -9.7 ps on two endpoints and hold at +14.2 ps after its repair and hold mend (`top-grt-17`), and the same line's guides fill 70% of M4's tracks (`top-cutline-2`); its detailed route (`top-droute-15`) was running when these figures were written. The finish stage, the ECOs, GDS and sign-off have not run on the repaired RTL. No layout of the top on the repaired RTL is routed yet, so the routed top figures below still come from the first routed top, on a 70 um strip with signals on M8 and the RTL before the change (`top-signoff-1`).
 
 ![Routed slice](runs/itq_slice_route.png) ![Placed top, top-place-30](runs/itq_top_place.png)
 
@@ -17,9 +17,9 @@ Each figure names the run that made it, as recorded in `runs/README.rst`. Timing
 | Slice power | stated in the sign-off configuration | 74.3 mW (estimate) | `slice-signoff-5` |
 | Slice timing, placed with scan | WNS no worse than -57 ps | -62.5 ps (miss by 5.5 ps), +0.8 ps after the tree | `slice-place-5`, `slice-cts-3` |
 | Top timing, placed with scan | WNS no worse than -57 ps | -144.3 ps, TNS -1,988 ps with ideal clocks (miss, from the slices' final-hit outputs, whose views hold the slice's clock insertion) | `top-place-25` |
-| Top timing after the clock tree | no negative slack | setup -6.0 ps at `directory/input_stage/pair_ready` (miss); hold met with its 15 ps margin after 5,897 hold buffers (214 in `top-cts-11`, before the register crossing change) | `top-cts-14` |
-| Top global route | no overflow | 0 at 15% derating, with M8 closed to signals in the 90 um strip, M8 empty; setup -1.4 ps and hold -18.4 ps after the repair and the hold mend's 894 delay cells (miss) | `top-grt-15` |
-| Top clock skew and insertion | port registers and slices within 30 ps of the mean | port registers on `clk` -26.6 to +41.6 ps about the flip-flop mean (miss, 40 ray port registers over +30 ps), on `ring_clk` -5.1 to +8.3 ps; slices -4.2 to +23.7 ps; the tree's database with placement parasitics | `top-targets-4` |
+| Top timing after the clock tree | no negative slack | setup -7.1 ps at `directory/input_stage/pair_ready` (miss); hold -8.9 ps at `hit_merge/out_data[56]` after 407 hold buffers (miss), on the 110 um strip | `top-strip-probe-3` |
+| Top global route | no overflow | 0 at 15% derating, with M8 closed to signals in the 110 um strip, M8 empty; setup -9.7 ps on two endpoints and hold +14.2 ps after the repair and the hold mend's 782 delay cells (miss) | `top-grt-17` |
+| Top clock skew and insertion | port registers and slices within 30 ps of the mean | port registers on `clk` -32.4 to +59.6 ps about the flip-flop mean (miss), on `ring_clk` -3.5 to +3.3 ps; slices -7.2 to +20.9 ps; the tree's database with placement parasitics | `top-targets-5` |
 | Core clock after the timing ECO | 900 MHz (1.111 ns) at both levels, no negative slack | not run (miss): the ECO has not been started | none |
 | Sustained pairs per thousand cycles | at least 850 | 888 | `bench-2`, `+test=workload` |
 | Last result to final hit | at most 10 cycles | 9 | `mutants-9`, `+test=latency` |
@@ -31,7 +31,7 @@ Each figure names the run that made it, as recorded in `runs/README.rst`. Timing
 | Cells of the top's own | 18,000 required, 36,000 at most in the plan | 41,382 (miss) | `top-synth-4` |
 | SLVT share of cells | at most 28%, 15% in the base database | 0% at both levels | `top-cts-6` targets run |
 | Slice utilization at the start | 54% | 54.2% | `slice-place-4` |
-| L outline, notch of the bounding box | 40% of W, 45% of H | 40.0% and 45.0% of 533.09 x 567.81 um, with the 90 um strip | `top-place-26` |
+| L outline, notch of the bounding box | 40% of W, 45% of H | 40.0% and 45.0% of 533.09 x 603.99 um, with the 110 um strip | `top-place-31` |
 | Channels between slices | at most 12 um | 11.664 um | `top-place-3` |
 | Static IR drop, slice / top | 0.5% / 2.5% | 0.416% and 0.435% (estimate) / no sign-off figure, since signoff's power check stops on the locked register-file power entry when the register files are inside the hardened slices (a tool row in `signoff/pending`); the flow's own analysis stands in and read 2.87% and 2.64% on the first routed top (miss, estimate) | `slice-signoff-5` / `top-finish-4` |
 | Top detailed route | no router marker, signals on M1 to M7 | 17,913 markers and 4,579 nets on M8 on the first routed top (miss); on the repaired RTL, with the grid's narrow stacks, 11,971 markers after three iterations, stopped (miss) | `top-droute-7`, `top-droute-14` |
@@ -49,16 +49,16 @@ What is closed:
 - The top's placement: after global placement, the directory, the descriptor response datapath and the request side are drawn into boxes of their own, the north pin registers, the response credit count and the request port's skid buffer sit under their pins, and the scan chains are stitched by the final locations (`top-place-20`).
 - The slice from RTL to GDS: scan chains stitched by location, its own clock tree with the register files on the register tree and their clock buffers on rows of their own, routing without markers, a post-route Vt-swap ECO as a step of its finish stage (`flow/scripts/eco_timing.tcl`), and its timing views for the top, written one corner a session from the routed database (`slice-route-6`). Its whole `signoff` run ends in SIGNOFF PASS with 27 checks passed, and `runs/signoff.csv`, which `signoff run --record` writes, holds its figures for later runs (`slice-signoff-6`).
 - RTL freeze at commit `3dba0eb` (the plan, section RTL freeze). Three changes since have a reason each: the slice's simulation checks wait for their reset, for the gate-level bench at the top, and leave the synthesized netlist as it was; the top's result router and skid buffers no longer load their data words under an enable from an input port, for the setup misses after the top's tree (`top-cts-7`, `mutants-10`); and the word handshakes of the register link restart without landing a word twice and clear the status mirror while the core is in reset, for two faults that `+test=reset_reads` and `make handshake` show on the frozen RTL (`reset-reads-1`, `handshake-1`).
-- The top's floorplan for signals on M1 to M7: a 90 um strip, M8 closed to signals in the global route, and the detailed route stopped at M7 (`top-strip-probe-1`).
+- The top's floorplan for signals on M1 to M7: a 110 um strip, M8 closed to signals in the global route, and the detailed route stopped at M7 (`top-strip-probe-1`, `top-strip-probe-3`, `top-cutline-2`).
 
 What is open, with its reason, stands in `signoff/pending`:
 
 - Both levels are over their planned cell counts. The cause is storage that has to hold its value, since ASAP7 has no enable flip-flop.
 - Of the ten survivors of the last two mutant draws, one fails a better test, eight change nothing that a port can see, and one changes only the order of lanes on `ray_out`, which the interface leaves free (`runs/README.rst`, section Bench and mutants). The same survivors came back in `mutants-9` and `slice-mutants-5`.
-- The top's port registers. The top's flip-flops are balanced to the slices' registers, 275 ps inside the slices. The tree stage delays the early branches that hold a port register (`flow/itq_top/balance_ports.tcl`), and on the repaired RTL's latest tree the port registers sit -26.6 to +41.6 ps about the flip-flop mean, against 30 ps either side: 40 ray port output registers on eight leaves of the strip's register tree are late, which the hook cannot mend, since it only delays early branches. The slices sit within their 30 ps there (`top-targets-4`). The first routed top read -64.2 to +4.9 ps with its extraction (`top-clock-calib-1`), so the routed figure will decide.
-- The top's tree on the repaired RTL needed 7,783 hold buffers (`top-cts-13`), and 5,897 after the grid's change (`top-cts-14`), against 214 on the RTL before; 142 of the 151 worst endpoints that the repair's log names are scan inputs. The chain order is not the main cause: only 1,528 of 13,171 scan hops capture more than 10 ps after they launch (`top-scan-probe-2`). The likely cause, not yet confirmed by a path report, is the derate on each leaf's own branch of the tree, which a hop between two leaves keeps, against the 15 ps hold margin (`runs/README.rst`, section Top on the slice's real abstract).
-- The top's route on the 90 um strip. The global route on the repaired RTL has no overflow (`top-grt-15`, whose hold mend left -18.4 ps), but no detailed route of the top has converged: `top-droute-14` left 53,745, 14,634 and 11,971 markers after its first three iterations, most of them on M2 and M3, where the cells' pins are reached, and the busiest tiles inside the directory's box at the strip's middle. There 3,455 nets cross one vertical line of the strip, and their guides fill 80% of M4's and 65% of M2's tracks across it before any derating (`top-cutline-1`, `flow/scripts/cut_lines.py`); most are the merges' words from the slices to their one multiplexer each, which come with the RTL, and the directory's own nets. Derating M2 and M3 further left 1,643 overflowing gcells in the same place (`top-grt-16`), and the platform's 25% left overflow too (`top-grt-13`). A taller strip is the change left to judge: the 120 um probe (`top-strip-probe-2`) also changed the derating, and its tree grew past repair, while a 110 um strip on its own kept the tree's mean at 929.8 ps (889.1 ps on 90 um), put the port registers within -9.6 to +28.6 ps of it, and ended its hold repair at -8.9 ps with 407 hold buffers, against 5,897 on the 90 um strip (`top-strip-probe-3`); its global route had no overflow after five extra iterations of its first pass, and its setup repair took setup from -157.1 to -9.7 ps; the hold mend after it was still running when these figures were written (`runs/README.rst`, section The strip's middle as a cut line).
-- The top's hold after routing. The global route's mend stops after three rounds and left -18.4 ps at FF (`top-grt-15`). The top's finish stage now mends hold on the routed, extracted database with delay cells, which it places and routes (`flow/scripts/eco_hold.tcl`), ahead of the Vt swaps; it has run only on a copy of the routed slice, where it routed its cells to no marker (`slice-eco-hold-probe-1`), and not yet on the top.
+- The top's port registers. The top's flip-flops are balanced to the slices' registers, 275 ps inside the slices. The tree stage delays the early branches that hold a port register (`flow/itq_top/balance_ports.tcl`), and on the 110 um strip's tree the port registers on `clk` sit -32.4 to +59.6 ps about the flip-flop mean, against 30 ps either side (-26.6 to +41.6 ps on the 90 um strip, `top-targets-4`); the hook cannot mend late registers, since it only delays early branches. The slices sit within their 30 ps there (`top-targets-5`). The first routed top read -64.2 to +4.9 ps with its extraction (`top-clock-calib-1`), so the routed figure will decide.
+- The top's tree on the repaired RTL needed 7,783 hold buffers on the 90 um strip (`top-cts-13`), and 5,897 after the grid's change (`top-cts-14`), against 214 on the RTL before; 142 of the 151 worst endpoints that the repair's log names are scan inputs. On the 110 um strip it needed 407 (`top-strip-probe-3`). Why the narrower strip needed so many more was not found: only 1,528 of 13,171 scan hops capture more than 10 ps after they launch there (`top-scan-probe-2`), and the derate on each leaf's own branch of the tree, which a hop between two leaves keeps, is a likely cause that no path report has confirmed (`runs/README.rst`, section Top on the slice's real abstract).
+- The top's detailed route. On the 90 um strip no detailed route converged: `top-droute-14` left 53,745, 14,634 and 11,971 markers after its first three iterations, most of them on M2 and M3, where the cells' pins are reached, and the busiest tiles inside the directory's box at the strip's middle. There 3,455 nets cross one vertical line of the strip, and their guides fill 80% of M4's and 65% of M2's tracks across it before any derating (`top-cutline-1`, `flow/scripts/cut_lines.py`); most are the merges' words from the slices to their one multiplexer each, which come with the RTL, and the directory's own nets. Derating M2 and M3 further left 1,643 overflowing gcells in the same place (`top-grt-16`), and the platform's 25% left overflow too (`top-grt-13`). The strip is now 110 um, where the same line's guides fill 70% of M4's and 52% of M2's tracks (`top-cutline-2`), and the global route has no overflow (`top-grt-17`); whether its detailed route converges is not known yet (`top-droute-15`; `runs/README.rst`, section The strip's middle as a cut line).
+- The top's hold after routing. The global route's mend left +14.2 ps on the 110 um strip (`top-grt-17`), -18.4 ps on the 90 um strip (`top-grt-15`). The top's finish stage mends hold on the routed, extracted database with delay cells, which it places and routes (`flow/scripts/eco_hold.tcl`), ahead of the Vt swaps; it has run only on a copy of the routed slice, where it routed its cells to no marker (`slice-eco-hold-probe-1`), and not yet on the top.
 - The first routed top (`top-droute-7`, `top-signoff-1`): setup, slew, shorts, routing (its markers and its M8 wires), levels and record stand in `signoff/pending` with their figures, until the next routed top replaces them. Its drc run did not end within its session, so the top has no drc figure yet.
 - The top's power and ir: signoff's power check stops on the register files inside the hardened slices (a tool row); the flow's own drop analysis stands in for the top's IR figure.
 - The register link needs 20 ring cycles between a release of `rst_n` and the next core reset (the interface, section Resets). Without that gap, the handshake testbench's soak still lands a status word twice on 7 of 9 seeds, since a core reset during the link's restart can take a stale answer (`handshake-1`).
