@@ -4,7 +4,7 @@ The instance traversal queue sits between the upper-tree and lower-tree traversa
 
 The design is not signed off. The RTL is frozen at commit `3dba0eb`, with three later changes, each with its reason (the plan, section RTL freeze), and passes its testbench at both levels. The slice is signed off: built again from synthesis to GDS in an empty build folder, it gives the same route and figures as before (`slice-route-7`), and its whole `signoff` run ends in SIGNOFF PASS (`slice-signoff-7`; figures recorded in `slice-signoff-6`). The top is being built again from synthesis on the repaired register crossings, with a 110 um strip and its signals on M1 to M7 only. A first rebuild in an empty build folder had synthesized the top before the slice's views existed and kept the stand-in slice abstract through its route; synthesis now counts the slice's views among its inputs (`runs/README.rst`, section The stand-in abstract in the rebuilt top). On the real abstract the tree met hold with 7,783 hold buffers and read -75.7 ps of setup on the path to `scan_out[1]` (`top-cts-13`), and the global route has no overflow, with setup at +0.6 ps and hold at +15.0 ps after its repair and hold mend (`top-grt-14`). Its detailed route (`top-droute-12`) left 15,421 markers after two iterations, half of them in the columns of the M7 strap pairs, where the grid's via stacks from the M2 rails landed 0.5 um wide on M3 to M6 every 0.54 um. The stacks now have two cuts a level. Built again from its floorplan with them, the top's global route has no overflow, with setup at -1.4 ps and hold at -18.4 ps after its repair and hold mend (`top-grt-15`, miss). Its detailed route (`top-droute-14`) left 11,971 markers after three iterations and was stopped, since every route of the top so far has stalled between 14,000 and 21,000 markers: at the strip's middle the global route's guides fill 80% of M4's tracks across the strip before any derating (`top-cutline-1`), and derating M2 and M3 further left overflow there (`top-grt-16`). The strip is now 110 um. Built again from synthesis on it, the top's global route has no overflow, with setup at -9.7 ps on two endpoints and hold at +14.2 ps after its repair and hold mend (`top-grt-17`), and the same line's guides fill 70% of M4's tracks (`top-cutline-2`); its detailed route (`top-droute-15`) was running when these figures were written. The finish stage, the ECOs, GDS and sign-off have not run on the repaired RTL. No layout of the top on the repaired RTL is routed yet, so the routed top figures below still come from the first routed top, on a 70 um strip with signals on M8 and the RTL before the change (`top-signoff-1`).
 
-![Routed slice](runs/itq_slice_route.png) ![Placed top, top-place-30](runs/itq_top_place.png)
+![Routed slice](runs/itq_slice_route.png) ![Placed top, top-place-31](runs/itq_top_place.png)
 
 ## State
 
