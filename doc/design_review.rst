@@ -103,8 +103,12 @@ runs record).
      - medium
      - The strip is about 70 um, H about 390 um and W about 510 um, all
        reset by the first synthesis and global route. The first routed top
-       needed M8 in a 70 um strip, so the strip is now 90 um.
-     - top global and detailed route, ``strip_cuts.py`` on the routed top
+       needed M8 in a 70 um strip, so the strip was made 90 um; there
+       the detailed route stalled with the global route's guides on 80% of
+       M4's tracks across the strip's middle, so the strip is now 110 um
+       (70%).
+     - top global and detailed route, ``strip_cuts.py`` on the routed top,
+       ``cut_lines.py`` on the global route
    * - 11
      - The top's units need about 6,900 flip-flops and 15,800 cells before
        repeaters, tree and hold buffers, against an estimate of 18,000
