@@ -3,8 +3,9 @@ Design review
 =============
 
 The first eleven rows are the findings of the "Design review of the
-architecture plan". The last four come from a second reading of the plan
-after it was fixed. Bench runs are named by their ``+test`` argument, and
+architecture plan". Rows 12 to 15 come from a second reading of the plan
+after it was fixed, and rows 16 to 19 from a reading of the plan's
+floorplan against the requirements when the strip was widened to 110 um. Bench runs are named by their ``+test`` argument, and
 every run named here passes on the committed RTL (run ``bench-2`` in the
 runs record).
 
@@ -147,3 +148,33 @@ runs record).
        can leave and has priority. The result is dropped and sets
        ``IDLE_RESULT``.
      - ``+test=basic``
+   * - 16
+     - A port register that the tree leaves 30 ps late loses 30 ps of the
+       inside budget (441 ps for the final hits at 900 MHz, not 471 ps),
+       and the plan did not say from which clock arrival the port delays
+       are counted.
+     - medium
+     - The port delays are counted from the mean clock arrival of the
+       level's flip-flops, so the tree's insertion does not come off
+       them, and the plan now says that a port register's own offset does.
+     - ``top-targets-5``, routed top timing
+   * - 17
+     - The power section still counted about 65 pads and 1.2 W/mm2 over
+       the first estimate's 0.164 mm2, while the L is 0.264 mm2.
+     - low
+     - The section gives the built L, its 107 pads and 0.73 W/mm2. Both
+       old figures were on the safe side.
+     - ``make top-sources``, top IR
+   * - 18
+     - The plan's channel formula, c = (W - 5 S_w) / 6, gives 9.65 um for
+       the built die, whose channels are 11.664 um with 5.616 um edges.
+     - low
+     - The plan now gives W = 5 S_w + 4 c + 2 e.
+     - floorplan check, ``make targets-channels``
+   * - 19
+     - The strip is not the only band for horizontal top wires. The west
+       leg's spare band along the south edge grew to 55.62 um.
+     - low
+     - The plan names that band, which lies under the ring and scan
+       pins.
+     - floorplan check

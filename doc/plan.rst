@@ -345,16 +345,17 @@ Between the two rows a horizontal logic strip runs across the full width,
 and its east end lies on the notch's top edge. The strip holds the
 directory in its middle under the pair pins, the relays, the merge stages,
 the descriptor arbiter and the ring node. Because the slices use M1 to M6,
-horizontal top wires can run only in the strip and the channels, while M7
-crosses the slices vertically.
+horizontal top wires can run only in the strip, the channels and the west
+leg's spare band along the south edge, while M7 crosses the slices
+vertically.
 
 The sizes follow from the slice outline S_w x S_h, the strip width and the
 channel width c:
 
 * The north band, 0.55 H high, holds a slice, the strip and a 5 um margin,
   so H >= (S_h + strip + 5) / 0.55.
-* The north band holds five slices and four channels with margins of c at
-  both ends, so W = 5 S_w + 6 c.
+* The north band holds five slices and four channels with edge margins e
+  at both ends, so W = 5 S_w + 4 c + 2 e.
 * The west leg, 0.6 W wide, must hold three slices and two channels, and
   0.45 H must hold a slice. The leg's slices stand right under the strip,
   so any spare height of the leg lies along the south edge, under the ring
@@ -365,6 +366,11 @@ H >= 215 / 0.55 = 391 um and W = 450 + 60 = 510 um. The west leg is then
 306 um wide for 290 um of slices and channels, and 176 um high for a
 140 um slice. The notch is 204 x 176 um, and the L covers
 0.82 W H = 0.164 mm2.
+
+As built, the slice is 95.04 x 216.27 um and the strip 109.89 um, with
+c = 11.664 um and e = 5.616 um. The die's bounding box is then
+533.09 x 603.99 um, the notch 213.41 x 271.89 um, and the L covers
+0.264 mm2. The leg's spare height along the south edge is 55.62 um.
 
 Slice
 -----
@@ -415,8 +421,7 @@ of M2's tracks (``top-cutline-2``), and the clock tree's mean insertion
 grew by 41 ps (``top-strip-probe-3``).
 
 The channels between slices carry no top logic, because M7 crosses the
-slices. Their width is c = (W - 5 S_w) / 6 = 10 um, within the limit of
-12 um.
+slices. Their width of 11.664 um is within the limit of 12 um.
 
 Pins
 ----
@@ -491,8 +496,11 @@ inside. The slice's port delays are therefore 689 ps at 870 MHz (667 ps at
      - 5.97 ns
      - 5.97 ns
 
-The final-hit path is the tightest, so its port registers sit at the
-strip's east end next to the pins.
+The port delays are counted from the mean clock arrival of the level's
+flip-flops, so the clock tree's insertion does not come off them. A port
+register's own offset from that mean does, up to the 30 ps that the clock
+tree allows. The final-hit path is the tightest, so its port registers sit
+at the strip's east end next to the pins.
 
 Power grid and IR drop
 ======================
@@ -509,13 +517,14 @@ The static drop limit of 3% per rail is divided between the levels,
 because their drops add. A slice's own drop is near 0.2%, and the top's
 with one feed point per bump is near 2.7%. The split is therefore 0.5%
 inside the slice and 2.5% in the top. The top is fed from the chip's bump
-array, taken as 16 um pads on a 50 um grid, about 65 pads over the L. Each
+array, taken as 16 um pads on a 50 um grid, 107 pads over the built L of
+0.264 mm2 (``make top-sources``). Each
 pad feeds points 4 um apart along the M9 strap of its own net under it.
 VDD and VSS pads alternate in a checkerboard, and the M9 pairs repeat every
 25.04 um, half the pad pitch, so that each pad has a strap of each net
 under it. The feed points are written into the top's sign-off
 configuration from the floorplan database. Every SRAM counts
-3 mW, so the 64 SRAMs draw 192 mW, or 1.2 W/mm2 over the L (estimate). M8
+3 mW, so the 64 SRAMs draw 192 mW, or 0.73 W/mm2 over the L (estimate). M8
 and M9 are sized from the measured power, not from the stock grid.
 
 Clock tree
