@@ -437,7 +437,7 @@ Pins
    * - north
      - pairs, descriptor request and response, ``clk``, ``rst_n``
      - 574
-     - 510 um, reach the strip on M7 over the north row
+     - 533 um, reach the strip on M7 over the north row
    * - west
      - transformed rays, results
      - 418
@@ -455,8 +455,8 @@ On 70 um, every second track of M4 and M6 gives 729 + 546 = 1,275 pin
 slots, three times the west edge's 418, and the 110 um strip gives more.
 
 The slice master has all 1,010 of its signal pins on the edge that faces
-the strip, on M3 and M5. On a 90 um edge, every second track gives
-1,250 + 937 = 2,187 slots. The north row is placed mirrored so that every
+the strip, on M3 and M5. On its 95.04 um edge, every second track gives
+1,320 + 990 = 2,310 slots. The north row is placed mirrored so that every
 slice faces the strip. Every slice port has a flip-flop next to its pin.
 
 Timing budgets
