@@ -535,7 +535,11 @@ slice clock pins and the top's flip-flops, and balances the slices against
 the insertion delay that each slice's timing view reports. Port registers
 at each level sit within 30 ps of the mean clock arrival. SRAM clock pins
 hang on the register tree, not on a separate macro tree. ``ring_clk`` has
-its own small tree in the strip.
+its own small tree in the strip. Clock-pin slew at TT stays within the
+specification's 60 ps: after the tree is built, a register or clock gate
+whose clock pin lies more than 40 um from its leaf buffer moves to the
+nearest leaf of its own tree, where that leaf's buffer lies within 20 um
+(``flow/itq_top/clock_leaves.tcl``).
 
 Threshold voltages
 ==================

@@ -84,7 +84,8 @@ top-report:
 top-cts: top-place
 	$(TOP_STAGE) $(TOP_STAMPS)/cts --result $(TOP_RESULTS_DIR)/4_cts.odb \
 	  --run "$(TOP_ORFS) do-3_5_place_dp do-3_place do-3_place.sdc && $(TOP_ORFS) do-cts" \
-	  $(TOP_STAMPS)/place $(TOP_SETTINGS) flow/scripts/pre_cts.tcl flow/itq_top/pre_cts.tcl flow/scripts/post_cts.tcl flow/itq_top/balance_ports.tcl flow/itq_top/balance_slices.tcl
+	  $(TOP_STAMPS)/place $(TOP_SETTINGS) flow/scripts/pre_cts.tcl flow/itq_top/pre_cts.tcl flow/itq_top/post_cts.tcl flow/itq_top/clock_leaves.tcl \
+	  flow/scripts/post_cts.tcl flow/itq_top/balance_ports.tcl flow/itq_top/balance_slices.tcl
 
 # Route globally and repair
 top-grt: top-cts

@@ -105,11 +105,13 @@ export NUM_CORES = 8
 
 # Clock tree
 # The slices stay on the tree, which is balanced against the insertion delay in their timing views. The flow's
-# own repair after the tree is skipped, because the port budgets follow the built tree.
+# own repair after the tree is skipped, because the port budgets follow the built tree. The top's completion of the
+# tree moves far clock sinks to a near leaf of their own tree before the steps that it shares with the slice
+# (flow/itq_top/clock_leaves.tcl).
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
-export POST_CTS_TCL = $(TOP_ROOT)/flow/scripts/post_cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export ITQ_SDC = $(SDC_FILE)
 export SETUP_SLACK_MARGIN = 0
 
