@@ -2,7 +2,7 @@
 
 The instance traversal queue sits between the upper-tree and lower-tree traversal units of a GPU ray-tracing core. It bins ray and instance pairs per instance, transforms each batch into the instance's object space with FP32 fused multiply-add pipelines, sends the rays to the lower-tree units, and merges their results into each ray's closest hit. It is built in ASAP7 as a top level (`itq_top`) with eight copies of one hardened slice (`itq_slice`), to be signed off at 870 MHz and taken to 900 MHz by timing ECO.
 
-The design is not signed off. The RTL is frozen at commit `3dba0eb`, with three later changes, each with its reason (the plan, section RTL freeze), and passes its testbench at both levels. The slice is signed off: built again from synthesis to GDS in an empty build folder, it gives the same route and figures as before (`slice-route-7`), and its whole `signoff` run ends in SIGNOFF PASS (`slice-signoff-7`; figures recorded in `slice-signoff-6`). The top is being built again from synthesis on the repaired register crossings, with a 110 um strip and its signals on M1 to M7 only. A first rebuild in an empty build folder had synthesized the top before the slice's views existed and kept the stand-in slice abstract through its route; synthesis now counts the slice's views among its inputs (`runs/README.rst`, section The stand-in abstract in the rebuilt top). On the real abstract the tree met hold with 7,783 hold buffers and read -75.7 ps of setup on the path to `scan_out[1]` (`top-cts-13`), and the global route has no overflow, with setup at +0.6 ps and hold at +15.0 ps after its repair and hold mend (`top-grt-14`). Its detailed route (`top-droute-12`) left 15,421 markers after two iterations, half of them in the columns of the M7 strap pairs, where the grid's via stacks from the M2 rails landed 0.5 um wide on M3 to M6 every 0.54 um. The stacks now have two cuts a level. Built again from its floorplan with them, the top's global route has no overflow, with setup at -1.4 ps and hold at -18.4 ps after its repair and hold mend (`top-grt-15`, miss). Its detailed route (`top-droute-14`) left 11,971 markers after three iterations and was stopped, since every route of the top so far has stalled between 14,000 and 21,000 markers: at the strip's middle the global route's guides fill 80% of M4's tracks across the strip before any derating (`top-cutline-1`), and derating M2 and M3 further left overflow there (`top-grt-16`). The strip is now 110 um. Built again from synthesis on it, the top's global route has no overflow, with setup at -9.7 ps on two endpoints and hold at +14.2 ps after its repair and hold mend (`top-grt-17`), and the same line's guides fill 70% of M4's tracks (`top-cutline-2`). Its detailed route (`top-droute-15`) fell from 42,638 markers after its first iteration to 86 after its seventh and was still running when these figures were written. The finish stage, the ECOs, GDS and sign-off have not run on the repaired RTL. No layout of the top on the repaired RTL is routed yet, so the routed top figures below still come from the first routed top, on a 70 um strip with signals on M8 and the RTL before the change (`top-signoff-1`).
+The design is not signed off. The RTL is frozen at commit `3dba0eb`, with three later changes, each with its reason (the plan, section RTL freeze), and passes its testbench at both levels. The slice is signed off: built again from synthesis to GDS in an empty build folder, it gives the same route and figures as before (`slice-route-7`), and its whole `signoff` run ends in SIGNOFF PASS (`slice-signoff-7`; figures recorded in `slice-signoff-6`). The top is being built again from synthesis on the repaired register crossings, with a 110 um strip and its signals on M1 to M7 only. A first rebuild in an empty build folder had synthesized the top before the slice's views existed and kept the stand-in slice abstract through its route; synthesis now counts the slice's views among its inputs (`runs/README.rst`, section The stand-in abstract in the rebuilt top). On the real abstract the tree met hold with 7,783 hold buffers and read -75.7 ps of setup on the path to `scan_out[1]` (`top-cts-13`), and the global route has no overflow, with setup at +0.6 ps and hold at +15.0 ps after its repair and hold mend (`top-grt-14`). Its detailed route (`top-droute-12`) left 15,421 markers after two iterations, half of them in the columns of the M7 strap pairs, where the grid's via stacks from the M2 rails landed 0.5 um wide on M3 to M6 every 0.54 um. The stacks now have two cuts a level. Built again from its floorplan with them, the top's global route has no overflow, with setup at -1.4 ps and hold at -18.4 ps after its repair and hold mend (`top-grt-15`, miss). Its detailed route (`top-droute-14`) left 11,971 markers after three iterations and was stopped, since every route of the top so far has stalled between 14,000 and 21,000 markers: at the strip's middle the global route's guides fill 80% of M4's tracks across the strip before any derating (`top-cutline-1`), and derating M2 and M3 further left overflow there (`top-grt-16`). The strip is now 110 um. Built again from synthesis on it, the top's global route has no overflow, with setup at -9.7 ps on two endpoints and hold at +14.2 ps after its repair and hold mend (`top-grt-17`), and the same line's guides fill 70% of M4's tracks (`top-cutline-2`). Its detailed route (`top-droute-15`) fell from 42,638 markers after its first iteration to 86 after its seventh, where it ended with its session; its build folder did not survive, so the next route starts again from the global route. The finish stage, the ECOs, GDS and sign-off have not run on the repaired RTL. No layout of the top on the repaired RTL has been routed to its end here, so the routed top figures below still come from the first routed top, on a 70 um strip with signals on M8 and the RTL before the change (`top-signoff-1`), except for one: a clean-checkout `make signoff` of commit `796c6eb`, reported but not run here, failed signoff's clocks check on two register clock pins of its routed top, 102.57 ps of slew at TT against 60 ps, and the tree stage now moves such far sinks to a near leaf of their own tree (`runs/README.rst`, section Clock-pin slew at the top).
 
 ![Routed slice](runs/itq_slice_route.png) ![Placed top, top-place-31](runs/itq_top_place.png)
 
@@ -20,6 +20,7 @@ Each figure names the run that made it, as recorded in `runs/README.rst`. Timing
 | Top timing after the clock tree | no negative slack | setup -7.1 ps at `directory/input_stage/pair_ready` (miss); hold -8.9 ps at `hit_merge/out_data[56]` after 407 hold buffers (miss), on the 110 um strip | `top-strip-probe-3` |
 | Top global route | no overflow | 0 at 15% derating, with M8 closed to signals in the 110 um strip, M8 empty; setup -9.7 ps on two endpoints and hold +14.2 ps after the repair and the hold mend's 782 delay cells (miss) | `top-grt-17` |
 | Top clock skew and insertion | port registers and slices within 30 ps of the mean | port registers on `clk` -32.4 to +59.6 ps about the flip-flop mean (miss), on `ring_clk` -3.5 to +3.3 ps; slices -7.2 to +20.9 ps; the tree's database with placement parasitics | `top-targets-5` |
+| Top clock-pin slew | at most 60 ps at TT on register clock pins | 102.57 ps on 2 of 13,204 pins on the routed top of commit `796c6eb` (miss, as reported for a clean-checkout `make signoff` not run here); on the tree with the leaf step, 29.6 ps at worst and the two registers at 17.3 and 15.8 ps with placement parasitics (estimate, not routed) | `top-cts-16`, `top-clock-slew-1` |
 | Core clock after the timing ECO | 900 MHz (1.111 ns) at both levels, no negative slack | not run (miss): the ECO has not been started | none |
 | Sustained pairs per thousand cycles | at least 850 | 888 | `bench-2`, `+test=workload` |
 | Last result to final hit | at most 10 cycles | 9 | `mutants-9`, `+test=latency` |
@@ -34,7 +35,7 @@ Each figure names the run that made it, as recorded in `runs/README.rst`. Timing
 | L outline, notch of the bounding box | 40% of W, 45% of H | 40.0% and 45.0% of 533.09 x 603.99 um, with the 110 um strip | `top-place-31` |
 | Channels between slices | at most 12 um | 11.664 um | `top-place-3` |
 | Static IR drop, slice / top | 0.5% / 2.5% | 0.416% and 0.435% (estimate) / no sign-off figure, since signoff's power check stops on the locked register-file power entry when the register files are inside the hardened slices (a tool row in `signoff/pending`); the flow's own analysis stands in and read 2.87% and 2.64% on the first routed top (miss, estimate) | `slice-signoff-5` / `top-finish-4` |
-| Top detailed route | no router marker, signals on M1 to M7 | 17,913 markers and 4,579 nets on M8 on the first routed top (miss); on the repaired RTL, 11,971 markers after three iterations on the 90 um strip, stopped, and 86 after seven on the 110 um strip, still running (miss) | `top-droute-7`, `top-droute-14`, `top-droute-15` |
+| Top detailed route | no router marker, signals on M1 to M7 | 17,913 markers and 4,579 nets on M8 on the first routed top (miss); on the repaired RTL, 11,971 markers after three iterations on the 90 um strip, stopped, and 86 after seven on the 110 um strip, where the route ended with its session (miss) | `top-droute-7`, `top-droute-14`, `top-droute-15` |
 | Top timing, routed | no negative slack at 1.149 ns | setup -338.3 ps at SS on 205 of 31,029 endpoints, hold -7.9 ps at FF on 10 (miss, on the first routed top); flat across the hierarchy: setup -397.6 ps at SS and hold -6.4 ps at FF in func, shift met at both corners | `top-signoff-1`, `top-flat-1` |
 
 Figures that involve an SRAM path rest on the kit's typical-only SRAM model and are estimates.
@@ -57,9 +58,10 @@ What is open, with its reason, stands in `signoff/pending`:
 - Of the ten survivors of the last two mutant draws, one fails a better test, eight change nothing that a port can see, and one changes only the order of lanes on `ray_out`, which the interface leaves free (`runs/README.rst`, section Bench and mutants). The same survivors came back in `mutants-9` and `slice-mutants-5`.
 - The top's port registers. The top's flip-flops are balanced to the slices' registers, 275 ps inside the slices. The tree stage delays the early branches that hold a port register (`flow/itq_top/balance_ports.tcl`), and on the 110 um strip's tree the port registers on `clk` sit -32.4 to +59.6 ps about the flip-flop mean, against 30 ps either side (-26.6 to +41.6 ps on the 90 um strip, `top-targets-4`); the hook cannot mend late registers, since it only delays early branches. The slices sit within their 30 ps there (`top-targets-5`). The first routed top read -64.2 to +4.9 ps with its extraction (`top-clock-calib-1`), so the routed figure will decide.
 - The top's tree on the repaired RTL needed 7,783 hold buffers on the 90 um strip (`top-cts-13`), and 5,897 after the grid's change (`top-cts-14`), against 214 on the RTL before; 142 of the 151 worst endpoints that the repair's log names are scan inputs. On the 110 um strip it needed 407 (`top-strip-probe-3`). Why the narrower strip needed so many more was not found: only 1,528 of 13,171 scan hops capture more than 10 ps after they launch there (`top-scan-probe-2`), and the derate on each leaf's own branch of the tree, which a hop between two leaves keeps, is a likely cause that no path report has confirmed (`runs/README.rst`, section Top on the slice's real abstract).
-- The top's detailed route. On the 90 um strip no detailed route converged: `top-droute-14` left 53,745, 14,634 and 11,971 markers after its first three iterations, most of them on M2 and M3, where the cells' pins are reached, and the busiest tiles inside the directory's box at the strip's middle. There 3,455 nets cross one vertical line of the strip, and their guides fill 80% of M4's and 65% of M2's tracks across it before any derating (`top-cutline-1`, `flow/scripts/cut_lines.py`); most are the merges' words from the slices to their one multiplexer each, which come with the RTL, and the directory's own nets. Derating M2 and M3 further left 1,643 overflowing gcells in the same place (`top-grt-16`), and the platform's 25% left overflow too (`top-grt-13`). The strip is now 110 um, where the same line's guides fill 70% of M4's and 52% of M2's tracks (`top-cutline-2`), and the global route has no overflow (`top-grt-17`). Its detailed route left 42,638, 8,765, 6,553, 547, 175, 120 and 86 markers after its first seven iterations and was still running when these figures were written (`top-droute-15`; `runs/README.rst`, section The strip's middle as a cut line).
+- The top's detailed route. On the 90 um strip no detailed route converged: `top-droute-14` left 53,745, 14,634 and 11,971 markers after its first three iterations, most of them on M2 and M3, where the cells' pins are reached, and the busiest tiles inside the directory's box at the strip's middle. There 3,455 nets cross one vertical line of the strip, and their guides fill 80% of M4's and 65% of M2's tracks across it before any derating (`top-cutline-1`, `flow/scripts/cut_lines.py`); most are the merges' words from the slices to their one multiplexer each, which come with the RTL, and the directory's own nets. Derating M2 and M3 further left 1,643 overflowing gcells in the same place (`top-grt-16`), and the platform's 25% left overflow too (`top-grt-13`). The strip is now 110 um, where the same line's guides fill 70% of M4's and 52% of M2's tracks (`top-cutline-2`), and the global route has no overflow (`top-grt-17`). Its detailed route left 42,638, 8,765, 6,553, 547, 175, 120 and 86 markers after its first seven iterations, where it ended with its session (`top-droute-15`; `runs/README.rst`, section The strip's middle as a cut line).
 - The top's hold after routing. The global route's mend left +14.2 ps on the 110 um strip (`top-grt-17`), -18.4 ps on the 90 um strip (`top-grt-15`). The top's finish stage mends hold on the routed, extracted database with delay cells, which it places and routes (`flow/scripts/eco_hold.tcl`), ahead of the Vt swaps; it has run only on a copy of the routed slice, where it routed its cells to no marker (`slice-eco-hold-probe-1`), and not yet on the top.
 - The first routed top (`top-droute-7`, `top-signoff-1`): setup, slew, shorts, routing (its markers and its M8 wires), levels and record stand in `signoff/pending` with their figures, until the next routed top replaces them. Its drc run did not end within its session, so the top has no drc figure yet.
+- The top's clock-pin slew. On the routed top of commit `796c6eb`, two input registers of the ray merge's third input read 102.57 ps at TT against 60 ps (signoff's clocks check, as reported for a clean-checkout `make signoff` that was not run here). The tree builder had hung them on one leaf with 145 um of wire; the top's tree stage now moves register and clock gate pins more than 40 um from their leaf buffer to a leaf of the same tree within 20 um (`flow/itq_top/clock_leaves.tcl`), and with placement parasitics the worst register pin reads 29.6 ps (`top-cts-16`, `top-clock-slew-1`). No routed top has been built with the step, so the miss stays in `signoff/pending` with its figure. Five clock gates keep leaves of 42 to 96 um, four of them the only leaves of their tree; the worst, `hit_merge/g_input[3].gate`, reads 108.8 ps at TT with the platform's clock wire estimate (61.6 ps with M5's), a weakness of the tree whether or not signoff counts clock gates among the pins it judges (`runs/README.rst`, section Clock-pin slew at the top).
 - The top's power and ir: signoff's power check stops on the register files inside the hardened slices (a tool row); the flow's own drop analysis stands in for the top's IR figure.
 - The register link needs 20 ring cycles between a release of `rst_n` and the next core reset (the interface, section Resets). Without that gap, the handshake testbench's soak still lands a status word twice on 7 of 9 seeds, since a core reset during the link's restart can take a stale answer (`handshake-1`).
 - The timing ECO to 900 MHz has not been started, and nothing in the constraints or the sign-off configurations holds 1.111 ns yet.
