@@ -18,9 +18,9 @@ Each figure names the run that made it, as recorded in `runs/README.rst`. Timing
 | Slice timing, placed with scan | WNS no worse than -57 ps | -62.5 ps (miss by 5.5 ps), +0.8 ps after the tree | `slice-place-5`, `slice-cts-3` |
 | Top timing, placed with scan | WNS no worse than -57 ps | -144.3 ps, TNS -1,988 ps with ideal clocks (miss, from the slices' final-hit outputs, whose views hold the slice's clock insertion) | `top-place-25` |
 | Top timing after the clock tree | no negative slack | setup -7.1 ps at `directory/input_stage/pair_ready` (miss); hold -8.9 ps at `hit_merge/out_data[56]` after 407 hold buffers (miss), on the 110 um strip | `top-strip-probe-3` |
-| Top global route | no overflow | 0 at 15% derating, with M8 closed to signals in the 110 um strip, M8 empty; setup -9.7 ps on two endpoints and hold +14.2 ps after the repair and the hold mend's 782 delay cells (miss) | `top-grt-17` |
+| Top global route | no overflow | 0 at 15% derating, with M8 closed to signals in the 110 um strip, M8 empty; setup -1.4 ps and hold +4.3 ps after the repair and the hold mend's 654 delay cells, on the tree with the leaf step (miss; -9.7 ps and +14.2 ps with 782 cells before the step in `top-grt-17`) | `top-grt-18` |
 | Top clock skew and insertion | port registers and slices within 30 ps of the mean | port registers on `clk` -32.4 to +59.6 ps about the flip-flop mean (miss), on `ring_clk` -3.5 to +3.3 ps; slices -7.2 to +20.9 ps; the tree's database with placement parasitics | `top-targets-5` |
-| Top clock-pin slew | at most 60 ps at TT on register clock pins | 102.57 ps on 2 of 13,204 pins on the routed top of commit `796c6eb` (miss, as reported for a clean-checkout `make signoff` not run here); on the tree with the leaf step, 29.6 ps at worst and the two registers at 17.3 and 15.8 ps with placement parasitics (estimate, not routed) | `top-cts-16`, `top-clock-slew-1` |
+| Top clock-pin slew | at most 60 ps at TT on register clock pins | 102.57 ps on 2 of 13,204 pins on the routed top of commit `796c6eb` (miss, as reported for a clean-checkout `make signoff` not run here); with the leaf step, the two registers at 20.2 and 15.4 ps against 64.0 and 56.7 ps without it, and 54.0 ps at worst elsewhere, with global-route parasitics (estimate, not routed) | `top-cts-16`, `top-clock-slew-2` |
 | Core clock after the timing ECO | 900 MHz (1.111 ns) at both levels, no negative slack | not run (miss): the ECO has not been started | none |
 | Sustained pairs per thousand cycles | at least 850 | 888 | `bench-2`, `+test=workload` |
 | Last result to final hit | at most 10 cycles | 9 | `mutants-9`, `+test=latency` |
@@ -61,7 +61,7 @@ What is open, with its reason, stands in `signoff/pending`:
 - The top's detailed route. On the 90 um strip no detailed route converged: `top-droute-14` left 53,745, 14,634 and 11,971 markers after its first three iterations, most of them on M2 and M3, where the cells' pins are reached, and the busiest tiles inside the directory's box at the strip's middle. There 3,455 nets cross one vertical line of the strip, and their guides fill 80% of M4's and 65% of M2's tracks across it before any derating (`top-cutline-1`, `flow/scripts/cut_lines.py`); most are the merges' words from the slices to their one multiplexer each, which come with the RTL, and the directory's own nets. Derating M2 and M3 further left 1,643 overflowing gcells in the same place (`top-grt-16`), and the platform's 25% left overflow too (`top-grt-13`). The strip is now 110 um, where the same line's guides fill 70% of M4's and 52% of M2's tracks (`top-cutline-2`), and the global route has no overflow (`top-grt-17`). Its detailed route left 42,638, 8,765, 6,553, 547, 175, 120 and 86 markers after its first seven iterations, where it ended with its session (`top-droute-15`; `runs/README.rst`, section The strip's middle as a cut line).
 - The top's hold after routing. The global route's mend left +14.2 ps on the 110 um strip (`top-grt-17`), -18.4 ps on the 90 um strip (`top-grt-15`). The top's finish stage mends hold on the routed, extracted database with delay cells, which it places and routes (`flow/scripts/eco_hold.tcl`), ahead of the Vt swaps; it has run only on a copy of the routed slice, where it routed its cells to no marker (`slice-eco-hold-probe-1`), and not yet on the top.
 - The first routed top (`top-droute-7`, `top-signoff-1`): setup, slew, shorts, routing (its markers and its M8 wires), levels and record stand in `signoff/pending` with their figures, until the next routed top replaces them. Its drc run did not end within its session, so the top has no drc figure yet.
-- The top's clock-pin slew. On the routed top of commit `796c6eb`, two input registers of the ray merge's third input read 102.57 ps at TT against 60 ps (signoff's clocks check, as reported for a clean-checkout `make signoff` that was not run here). The tree builder had hung them on one leaf with 145 um of wire; the top's tree stage now moves register and clock gate pins more than 40 um from their leaf buffer to a leaf of the same tree within 20 um (`flow/itq_top/clock_leaves.tcl`), and with placement parasitics the worst register pin reads 29.6 ps (`top-cts-16`, `top-clock-slew-1`). No routed top has been built with the step, so the miss stays in `signoff/pending` with its figure. Five clock gates keep leaves of 42 to 96 um, four of them the only leaves of their tree; the worst, `hit_merge/g_input[3].gate`, reads 108.8 ps at TT with the platform's clock wire estimate (61.6 ps with M5's), a weakness of the tree whether or not signoff counts clock gates among the pins it judges (`runs/README.rst`, section Clock-pin slew at the top).
+- The top's clock-pin slew. On the routed top of commit `796c6eb`, two input registers of the ray merge's third input read 102.57 ps at TT against 60 ps (signoff's clocks check, as reported for a clean-checkout `make signoff` that was not run here). The tree builder had hung them on one leaf with 145 um of wire; the top's tree stage now moves register and clock gate pins more than 40 um from their leaf buffer to a leaf of the same tree within 20 um (`flow/itq_top/clock_leaves.tcl`), and with global-route parasitics the two registers read 20.2 and 15.4 ps, against 64.0 and 56.7 ps without the step, while the hit merge's fifth input registers on one leaf, which the step does not touch, read up to 54.0 ps, a small margin (`top-cts-16`, `top-clock-slew-2`). No routed top has been built with the step, so the miss stays in `signoff/pending` with its figure. Five clock gates keep leaves of 42 to 96 um, four of them the only leaves of their tree; the worst, `hit_merge/g_input[3].gate`, reads 108.8 ps at TT with the platform's clock wire estimate (61.6 ps with M5's), a weakness of the tree whether or not signoff counts clock gates among the pins it judges (`runs/README.rst`, section Clock-pin slew at the top).
 - The top's power and ir: signoff's power check stops on the register files inside the hardened slices (a tool row); the flow's own drop analysis stands in for the top's IR figure.
 - The register link needs 20 ring cycles between a release of `rst_n` and the next core reset (the interface, section Resets). Without that gap, the handshake testbench's soak still lands a status word twice on 7 of 9 seeds, since a core reset during the link's restart can take a stale answer (`handshake-1`).
 - The timing ECO to 900 MHz has not been started, and nothing in the constraints or the sign-off configurations holds 1.111 ns yet.
