@@ -112,7 +112,8 @@ top-droute: top-grt
 	  --run "$(TOP_ORFS) NUM_CORES=$(TOP_DROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(TOP_DROUTE_ITERATIONS) \
 	    run RUN_SCRIPT=$(TOP_ROOT)/flow/itq_top/detail_route.tcl \
 	    RUN_LOG_NAME_STEM=5_2_route && $(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc" \
-	  $(TOP_STAMPS)/grt $(TOP_SETTINGS) flow/itq_top/detail_route.tcl flow/itq_top/off_access.tcl
+	  $(TOP_STAMPS)/grt $(TOP_SETTINGS) flow/itq_top/detail_route.tcl flow/itq_top/off_access.tcl \
+	  flow/itq_top/slice_edges.tcl
 
 # Write the final database, repair its setup by Vt swaps, report it again and write the GDS
 # The slice's GDS is merged in, since its abstract alone leaves the slice's cell empty and the merge then stops

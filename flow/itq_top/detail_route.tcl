@@ -64,6 +64,12 @@ if {$resume ne ""} {
   load_design 5_1_grt.odb 5_1_grt.sdc
 }
 
+# Keep M6 to M7 vias off the edges of the slices' M6 obstruction, and give the guides that end on a sliver
+# beside it room past its edge (see flow/itq_top/slice_edges.tcl)
+source $itq_script_dir/slice_edges.tcl
+itq_slice_edge_cuts [ord::get_db_block]
+itq_widen_edge_guides [ord::get_db_block]
+
 puts "detail_route: snapshots of this run go to $snapshot_base/run$this_run"
 set_debug_level DRT snapshot 1
 detailed_route_debug -snapshot_dir $snapshot_root/run$this_run
