@@ -2,7 +2,7 @@
 
 The instance traversal queue sits between the upper-tree and lower-tree traversal units of a GPU ray-tracing core. It bins ray and instance pairs per instance, transforms each batch into the instance's object space with FP32 fused multiply-add pipelines, sends the rays to the lower-tree units, and merges their results into each ray's closest hit. It is built in ASAP7 as a top level (`itq_top`) with eight copies of one hardened slice (`itq_slice`), to be signed off at 870 MHz and taken to 900 MHz by timing ECO.
 
-The design is not signed off. The RTL is frozen at commit `3dba0eb`, with three later changes, each with its reason (the plan, section RTL freeze), and passes its testbench at both levels. The slice is signed off: built again from synthesis to GDS in an empty build folder, it gives the same route and figures as before (`slice-route-7`), and its whole `signoff` run ends in SIGNOFF PASS (`slice-signoff-7`; figures recorded in `slice-signoff-6`). The top is being built again from synthesis on the repaired register crossings, with a 110 um strip and its signals on M1 to M7 only. A first rebuild in an empty build folder had synthesized the top before the slice's views existed and kept the stand-in slice abstract through its route; synthesis now counts the slice's views among its inputs (`runs/README.rst`, section The stand-in abstract in the rebuilt top). On the real abstract the tree met hold with 7,783 hold buffers and read -75.7 ps of setup on the path to `scan_out[1]` (`top-cts-13`), and the global route has no overflow, with setup at +0.6 ps and hold at +15.0 ps after its repair and hold mend (`top-grt-14`). Its detailed route (`top-droute-12`) left 15,421 markers after two iterations, half of them in the columns of the M7 strap pairs, where the grid's via stacks from the M2 rails landed 0.5 um wide on M3 to M6 every 0.54 um. The stacks now have two cuts a level. Built again from its floorplan with them, the top's global route has no overflow, with setup at -1.4 ps and hold at -18.4 ps after its repair and hold mend (`top-grt-15`, miss). Its detailed route (`top-droute-14`) left 11,971 markers after three iterations and was stopped, since every route of the top so far has stalled between 14,000 and 21,000 markers: at the strip's middle the global route's guides fill 80% of M4's tracks across the strip before any derating (`top-cutline-1`), and derating M2 and M3 further left overflow there (`top-grt-16`). The strip is now 110 um. Built again from synthesis on it, the top's global route has no overflow, with setup at -9.7 ps on two endpoints and hold at +14.2 ps after its repair and hold mend (`top-grt-17`), and the same line's guides fill 70% of M4's tracks (`top-cutline-2`). Its detailed route (`top-droute-15`) fell from 42,638 markers after its first iteration to 86 after its seventh, where it ended with its session; its build folder did not survive, so the next route starts again from the global route. The finish stage, the ECOs, GDS and sign-off have not run on the repaired RTL. No layout of the top on the repaired RTL has been routed to its end here, so the routed top figures below still come from the first routed top, on a 70 um strip with signals on M8 and the RTL before the change (`top-signoff-1`), except for one: a clean-checkout `make signoff` of commit `796c6eb`, reported but not run here, failed signoff's clocks check on two register clock pins of its routed top, 102.57 ps of slew at TT against 60 ps, and the tree stage now moves such far sinks to a near leaf of their own tree (`runs/README.rst`, section Clock-pin slew at the top).
+The design is not signed off. The RTL is frozen at commit `3dba0eb`, with three later changes, each with its reason (the plan, section RTL freeze), and passes its testbench at both levels. The slice is signed off: built again from synthesis to GDS in an empty build folder, it gives the same route and figures as before (`slice-route-7`), and its whole `signoff` run ends in SIGNOFF PASS (`slice-signoff-7`; figures recorded in `slice-signoff-6`). The top, on the repaired register crossings, with a 110 um strip and its signals on M1 to M7, is routed in detail with no router marker, no antenna violation and no wire on M8 (`top-droute-18`), on a global route with no overflow, setup at -1.4 ps and hold at +4.3 ps after its repair and hold mend (`top-grt-18`), and a tree whose stage moves far clock pins to a near leaf of their tree (`top-cts-16`). Its finish stage, the ECOs, GDS and sign-off have not run on this route, so no delivered top database carries the repair yet, and the routed top figures below that name `top-signoff-1` come from the first routed top, on a 70 um strip with signals on M8 and the RTL before the change. A clean-checkout `make signoff` of commit `796c6eb`, reported but not run here, failed signoff's clocks check on two register clock pins of its routed top, 102.57 ps of slew at TT against 60 ps; that route did not have the tree stage's leaf step (`runs/README.rst`, section Clock-pin slew at the top). The record of the top's rebuilds and routes is in `runs/README.rst`.
 
 ![Routed slice](runs/itq_slice_route.png) ![Placed top, top-place-31](runs/itq_top_place.png)
 
@@ -35,7 +35,7 @@ Each figure names the run that made it, as recorded in `runs/README.rst`. Timing
 | L outline, notch of the bounding box | 40% of W, 45% of H | 40.0% and 45.0% of 533.09 x 603.99 um, with the 110 um strip | `top-place-31` |
 | Channels between slices | at most 12 um | 11.664 um | `top-place-3` |
 | Static IR drop, slice / top | 0.5% / 2.5% | 0.416% and 0.435% (estimate) / no sign-off figure, since signoff's power check stops on the locked register-file power entry when the register files are inside the hardened slices (a tool row in `signoff/pending`); the flow's own analysis stands in and read 2.87% and 2.64% on the first routed top (miss, estimate) | `slice-signoff-5` / `top-finish-4` |
-| Top detailed route | no router marker, signals on M1 to M7 | 17,913 markers and 4,579 nets on M8 on the first routed top (miss); on the repaired RTL, 11,971 markers after three iterations on the 90 um strip, stopped, and 86 after seven on the 110 um strip, where the route ended with its session (miss) | `top-droute-7`, `top-droute-14`, `top-droute-15` |
+| Top detailed route | no router marker, signals on M1 to M7 | none after 16 iterations taken up from the snapshots of two earlier routes of the same global route, no antenna violation, no wire on M8 (pass for the route; not yet signed off); 17,913 markers and 4,579 nets on M8 on the first routed top | `top-droute-18`, `top-droute-7` |
 | Top timing, routed | no negative slack at 1.149 ns | setup -338.3 ps at SS on 205 of 31,029 endpoints, hold -7.9 ps at FF on 10 (miss, on the first routed top); flat across the hierarchy: setup -397.6 ps at SS and hold -6.4 ps at FF in func, shift met at both corners | `top-signoff-1`, `top-flat-1` |
 
 Figures that involve an SRAM path rest on the kit's typical-only SRAM model and are estimates.
@@ -51,6 +51,7 @@ What is closed:
 - The slice from RTL to GDS: scan chains stitched by location, its own clock tree with the register files on the register tree and their clock buffers on rows of their own, routing without markers, a post-route Vt-swap ECO as a step of its finish stage (`flow/scripts/eco_timing.tcl`), and its timing views for the top, written one corner a session from the routed database (`slice-route-6`). Its whole `signoff` run ends in SIGNOFF PASS with 27 checks passed, and `runs/signoff.csv`, which `signoff run --record` writes, holds its figures for later runs (`slice-signoff-6`).
 - RTL freeze at commit `3dba0eb` (the plan, section RTL freeze). Three changes since have a reason each: the slice's simulation checks wait for their reset, for the gate-level bench at the top, and leave the synthesized netlist as it was; the top's result router and skid buffers no longer load their data words under an enable from an input port, for the setup misses after the top's tree (`top-cts-7`, `mutants-10`); and the word handshakes of the register link restart without landing a word twice and clear the status mirror while the core is in reset, for two faults that `+test=reset_reads` and `make handshake` show on the frozen RTL (`reset-reads-1`, `handshake-1`).
 - The top's floorplan for signals on M1 to M7: a 110 um strip, M8 closed to signals in the global route, and the detailed route stopped at M7 (`top-strip-probe-1`, `top-strip-probe-3`, `top-cutline-2`).
+- The top's detailed route on the 110 um strip: no router marker, no antenna violation and no wire on M8 (`top-droute-18`). The route's script keeps M6 to M7 vias off the edges of the slices' M6 obstruction and widens the global route's guides that end on a sliver beside it (`flow/itq_top/slice_edges.tcl`; `runs/README.rst`, section Router markers at the slices' edges). The route is not yet finished or signed off.
 
 What is open, with its reason, stands in `signoff/pending`:
 
@@ -58,7 +59,6 @@ What is open, with its reason, stands in `signoff/pending`:
 - Of the ten survivors of the last two mutant draws, one fails a better test, eight change nothing that a port can see, and one changes only the order of lanes on `ray_out`, which the interface leaves free (`runs/README.rst`, section Bench and mutants). The same survivors came back in `mutants-9` and `slice-mutants-5`.
 - The top's port registers. The top's flip-flops are balanced to the slices' registers, 275 ps inside the slices. The tree stage delays the early branches that hold a port register (`flow/itq_top/balance_ports.tcl`), and on the 110 um strip's tree the port registers on `clk` sit -32.4 to +59.6 ps about the flip-flop mean, against 30 ps either side (-26.6 to +41.6 ps on the 90 um strip, `top-targets-4`); the hook cannot mend late registers, since it only delays early branches. The slices sit within their 30 ps there (`top-targets-5`). The first routed top read -64.2 to +4.9 ps with its extraction (`top-clock-calib-1`), so the routed figure will decide.
 - The top's tree on the repaired RTL needed 7,783 hold buffers on the 90 um strip (`top-cts-13`), and 5,897 after the grid's change (`top-cts-14`), against 214 on the RTL before; 142 of the 151 worst endpoints that the repair's log names are scan inputs. On the 110 um strip it needed 407 (`top-strip-probe-3`). Why the narrower strip needed so many more was not found: only 1,528 of 13,171 scan hops capture more than 10 ps after they launch there (`top-scan-probe-2`), and the derate on each leaf's own branch of the tree, which a hop between two leaves keeps, is a likely cause that no path report has confirmed (`runs/README.rst`, section Top on the slice's real abstract).
-- The top's detailed route. On the 90 um strip no detailed route converged: `top-droute-14` left 53,745, 14,634 and 11,971 markers after its first three iterations, most of them on M2 and M3, where the cells' pins are reached, and the busiest tiles inside the directory's box at the strip's middle. There 3,455 nets cross one vertical line of the strip, and their guides fill 80% of M4's and 65% of M2's tracks across it before any derating (`top-cutline-1`, `flow/scripts/cut_lines.py`); most are the merges' words from the slices to their one multiplexer each, which come with the RTL, and the directory's own nets. Derating M2 and M3 further left 1,643 overflowing gcells in the same place (`top-grt-16`), and the platform's 25% left overflow too (`top-grt-13`). The strip is now 110 um, where the same line's guides fill 70% of M4's and 52% of M2's tracks (`top-cutline-2`), and the global route has no overflow (`top-grt-17`). Its detailed route left 42,638, 8,765, 6,553, 547, 175, 120 and 86 markers after its first seven iterations, where it ended with its session (`top-droute-15`; `runs/README.rst`, section The strip's middle as a cut line).
 - The top's hold after routing. The global route's mend left +14.2 ps on the 110 um strip (`top-grt-17`), -18.4 ps on the 90 um strip (`top-grt-15`). The top's finish stage mends hold on the routed, extracted database with delay cells, which it places and routes (`flow/scripts/eco_hold.tcl`), ahead of the Vt swaps; it has run only on a copy of the routed slice, where it routed its cells to no marker (`slice-eco-hold-probe-1`), and not yet on the top.
 - The first routed top (`top-droute-7`, `top-signoff-1`): setup, slew, shorts, routing (its markers and its M8 wires), levels and record stand in `signoff/pending` with their figures, until the next routed top replaces them. Its drc run did not end within its session, so the top has no drc figure yet.
 - The top's clock-pin slew. On the routed top of commit `796c6eb`, two input registers of the ray merge's third input read 102.57 ps at TT against 60 ps (signoff's clocks check, as reported for a clean-checkout `make signoff` that was not run here). The tree builder had hung them on one leaf with 145 um of wire; the top's tree stage now moves register and clock gate pins more than 40 um from their leaf buffer to a leaf of the same tree within 20 um (`flow/itq_top/clock_leaves.tcl`), and with global-route parasitics the two registers read 20.2 and 15.4 ps, against 64.0 and 56.7 ps without the step, while the hit merge's fifth input registers on one leaf, which the step does not touch, read up to 54.0 ps, a small margin (`top-cts-16`, `top-clock-slew-2`). No routed top has been built with the step, so the miss stays in `signoff/pending` with its figure. Five clock gates keep leaves of 42 to 96 um, four of them the only leaves of their tree; the worst, `hit_merge/g_input[3].gate`, reads 108.8 ps at TT with the platform's clock wire estimate (61.6 ps with M5's), a weakness of the tree whether or not signoff counts clock gates among the pins it judges (`runs/README.rst`, section Clock-pin slew at the top).
@@ -98,4 +98,4 @@ This compares the locked limits with their copies and runs the model's tests. Th
 | `make signoff` | rebuilds both levels to GDS, then runs `signoff` on both levels side by side with the project's own checks and flat timing, and adds the IR split last |
 | `make model` | runs both Murphi models |
 
-Every flow stage runs again when the content of its inputs changes, and is kept otherwise, whatever the file dates (`flow/scripts/stage.py`, stamps under `build/`). The top's detailed route runs longer than a working session: its script keeps the router's database after each iteration, and the stage, run again from the same global-route database, takes the route up from the newest (`flow/itq_top/detail_route.tcl`), after removing the wires of nets that end on a pin away from its access points, on which the router would stop (`flow/itq_top/off_access.tcl`). A route taken up spends its first three iterations keeping the routed nets (47, 49 and 32 minutes on the top, `top-droute-6`) before it repairs markers again, and the script has the router write its marker report after every iteration. The router's budget for a run is `TOP_DROUTE_ITERATIONS` (64, the flow's own); a smaller budget on make's command line lets the route end with the markers it has, so that the finish stage and sign-off run on it, and a later run with the full budget takes the route up again. `flow/scripts/marker_map.py` summarizes the router's marker report by rule, layer and place, and `flow/itq_top/tile_density.tcl` gives the cells' share of each 8 um tile of any placed database, to judge a placement before it is routed.
+Every flow stage runs again when the content of its inputs changes, and is kept otherwise, whatever the file dates (`flow/scripts/stage.py`, stamps under `build/`). The top's detailed route runs longer than a working session: its script keeps the router's database after each iteration, and the stage, run again from the same global-route database, takes the route up from the newest (`flow/itq_top/detail_route.tcl`), after removing the wires of nets that end on a pin away from its access points, on which the router would stop (`flow/itq_top/off_access.tcl`). It also puts V6 obstructions along the slices' M6 obstruction edges and widens the M6 and M7 guides that reach less than 0.3 um past them (`flow/itq_top/slice_edges.tcl`). A route taken up spends its first three iterations keeping the routed nets (47, 49 and 32 minutes on the top, `top-droute-6`) before it repairs markers again, and the script has the router write its marker report after every iteration. The router's budget for a run is `TOP_DROUTE_ITERATIONS` (64, the flow's own); a smaller budget on make's command line lets the route end with the markers it has, so that the finish stage and sign-off run on it, and a later run with the full budget takes the route up again. `flow/scripts/marker_map.py` summarizes the router's marker report by rule, layer and place, and `flow/itq_top/tile_density.tcl` gives the cells' share of each 8 um tile of any placed database, to judge a placement before it is routed.
