@@ -36,7 +36,7 @@ Each figure names the run that made it, as recorded in `runs/README.rst`. Timing
 | Channels between slices | at most 12 um | 11.664 um | `top-place-3` |
 | Static IR drop, slice / top | 0.5% / 2.5% | 0.416% and 0.435% (estimate) / no sign-off figure, since signoff's power check stops on the locked register-file power entry when the register files are inside the hardened slices (a tool row in `signoff/pending`); the flow's own analysis stands in and read 2.87% and 2.64% on the first routed top (miss, estimate) | `slice-signoff-5` / `top-finish-4` |
 | Top detailed route | no router marker, signals on M1 to M7 | none after 16 iterations taken up from the snapshots of two earlier routes of the same global route, no antenna violation, no wire on M8 (pass for the route; not yet signed off); 17,913 markers and 4,579 nets on M8 on the first routed top | `top-droute-18`, `top-droute-7` |
-| Top timing, routed | no negative slack at 1.149 ns | setup -338.3 ps at SS on 205 of 31,029 endpoints, hold -7.9 ps at FF on 10 (miss, on the first routed top); flat across the hierarchy: setup -397.6 ps at SS and hold -6.4 ps at FF in func, shift met at both corners | `top-signoff-1`, `top-flat-1` |
+| Top timing, routed | no negative slack at 1.149 ns | on the new route before its ECOs: setup -121.9 ps at `hit_merge/out_data[0]`, TNS -5,570.6 ps, hold -20.8 ps (miss; the hold ECO, the Vt swaps and sign-off have not run); setup -338.3 ps at SS on 205 of 31,029 endpoints, hold -7.9 ps at FF on 10 (miss, on the first routed top); flat across the hierarchy: setup -397.6 ps at SS and hold -6.4 ps at FF in func, shift met at both corners | `top-finish-5`, `top-signoff-1`, `top-flat-1` |
 
 Figures that involve an SRAM path rest on the kit's typical-only SRAM model and are estimates.
 
@@ -60,6 +60,7 @@ What is open, with its reason, stands in `signoff/pending`:
 - The top's port registers. The top's flip-flops are balanced to the slices' registers, 275 ps inside the slices. The tree stage delays the early branches that hold a port register (`flow/itq_top/balance_ports.tcl`), and on the 110 um strip's tree the port registers on `clk` sit -32.4 to +59.6 ps about the flip-flop mean, against 30 ps either side (-26.6 to +41.6 ps on the 90 um strip, `top-targets-4`); the hook cannot mend late registers, since it only delays early branches. The slices sit within their 30 ps there (`top-targets-5`). The first routed top read -64.2 to +4.9 ps with its extraction (`top-clock-calib-1`), so the routed figure will decide.
 - The top's tree on the repaired RTL needed 7,783 hold buffers on the 90 um strip (`top-cts-13`), and 5,897 after the grid's change (`top-cts-14`), against 214 on the RTL before; 142 of the 151 worst endpoints that the repair's log names are scan inputs. On the 110 um strip it needed 407 (`top-strip-probe-3`). Why the narrower strip needed so many more was not found: only 1,528 of 13,171 scan hops capture more than 10 ps after they launch there (`top-scan-probe-2`), and the derate on each leaf's own branch of the tree, which a hop between two leaves keeps, is a likely cause that no path report has confirmed (`runs/README.rst`, section Top on the slice's real abstract).
 - The top's hold after routing. The global route's mend left +14.2 ps on the 110 um strip (`top-grt-17`), -18.4 ps on the 90 um strip (`top-grt-15`). The top's finish stage mends hold on the routed, extracted database with delay cells, which it places and routes (`flow/scripts/eco_hold.tcl`), ahead of the Vt swaps; it has run only on a copy of the routed slice, where it routed its cells to no marker (`slice-eco-hold-probe-1`), and not yet on the top.
+- The finish of the new route (`top-finish-5`): at the final extraction, before its ECOs, setup reads -121.9 ps at `hit_merge/out_data[0]`, where the capture clock arrives 115 ps before the launch clock and an AO221x1 drives 25 fF at 327 ps of slew, and the next seven endpoints are hit merge outputs too; hold reads -20.8 ps. The hold ECO had inserted 36 delay cells and was routing them when the stage was stopped. The Vt swaps, GDS, `make signoff`, the gate-level bench and the own checks have not run on this route, so the clocks check on the leaf step's tree is not yet judged.
 - The first routed top (`top-droute-7`, `top-signoff-1`): setup, slew, shorts, routing (its markers and its M8 wires), levels and record stand in `signoff/pending` with their figures, until the next routed top replaces them. Its drc run did not end within its session, so the top has no drc figure yet.
 - The top's clock-pin slew. On the routed top of commit `796c6eb`, two input registers of the ray merge's third input read 102.57 ps at TT against 60 ps (signoff's clocks check, as reported for a clean-checkout `make signoff` that was not run here). The tree builder had hung them on one leaf with 145 um of wire; the top's tree stage now moves register and clock gate pins more than 40 um from their leaf buffer to a leaf of the same tree within 20 um (`flow/itq_top/clock_leaves.tcl`), and with global-route parasitics the two registers read 20.2 and 15.4 ps, against 64.0 and 56.7 ps without the step, while the hit merge's fifth input registers on one leaf, which the step does not touch, read up to 54.0 ps, a small margin (`top-cts-16`, `top-clock-slew-2`). No routed top has been built with the step, so the miss stays in `signoff/pending` with its figure. Five clock gates keep leaves of 42 to 96 um, four of them the only leaves of their tree; the worst, `hit_merge/g_input[3].gate`, reads 108.8 ps at TT with the platform's clock wire estimate (61.6 ps with M5's), a weakness of the tree whether or not signoff counts clock gates among the pins it judges (`runs/README.rst`, section Clock-pin slew at the top).
 - The top's power and ir: signoff's power check stops on the register files inside the hardened slices (a tool row); the flow's own drop analysis stands in for the top's IR figure.
